@@ -1,32 +1,31 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-# The platform sets DONT_USE_CELLS with '=', so the list goes on the command line. DFFHQx4
-# has no scan twin, and SDF* is left usable so that repair can size the swapped scan flops.
-TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
-	WORK_HOME=$(CURDIR)/build/mhv_tile \
-	NUM_CORES=4 \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*'
+include flow/tile/tile.mk
+include flow/top/top.mk
+include flow/checks.mk
 
-TILE_RESULTS = build/mhv_tile/results/asap7/mhv_tile/base
+# ci: what every landing runs
+CI_OUT = build/signoff-ci
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-slice-figure
+.PHONY: ci ci-model ci-tile-signoff ci-top-signoff ci-tile-flow ci-top-early
 
-tile-synth:
-	$(TILE_FLOW) synth
+ci:
+	signoff lock
+	$(MAKE) --no-print-directory -j4 ci-model ci-tile-signoff ci-top-signoff ci-tile-flow
+	$(MAKE) --no-print-directory ci-top-early
 
-tile-floorplan:
-	$(TILE_FLOW) floorplan
+ci-model:
+	python3 -m unittest discover -s tests/model -t .
+	$(MAKE) --no-print-directory check-selftest check-rtl
 
-# global placement, the last stage that CI runs
-tile-place:
-	$(TILE_FLOW) 3_3_place_gp
+ci-tile-signoff:
+	signoff run signoff/mhv_tile.toml -j 3 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mhv_tile
 
-tile-check: tile-place
-	CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/tile/config.mk \
-		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+ci-top-signoff:
+	signoff run signoff/mhv_top.toml -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/mhv_top
 
-SLICE_ODB ?= $(TILE_RESULTS)/3_3_place_gp.odb
+ci-tile-flow: tile-check
+	signoff run signoff/mhv_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/mhv_tile.early
 
-tile-slice-figure:
-	SLICE_ODB=$(SLICE_ODB) openroad -no_init -no_splash -exit scripts/slice_figure.tcl
+ci-top-early: top-synth
+	signoff run signoff/mhv_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/mhv_top.early

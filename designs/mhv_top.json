@@ -58,7 +58,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=rays", "+test=backpressure", "+test=refill", "+test=errors",
-                 "+test=core_reset", "+test=fabric_reset", "+test=core_reset_ahb", "+test=regs"]
+                 "+test=core_reset", "+test=fabric_reset", "+test=core_reset_ahb", "+test=regs", "+test=corners"]
   },
   "spec": "doc/specification.rst",
   "model": "model/commit.py",

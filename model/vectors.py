@@ -719,6 +719,72 @@ def top_lines(candidates, transforms, vertices):
     return lines
 
 
+# tile corner cases through the top's ports
+
+def corner_cases():
+    return directed_candidates() + datapath_candidates()
+
+
+def corner_candidate(fields, entry):
+    """Top candidate of one tile case, reading transform entry and triangle entry both equal to entry."""
+    return {
+        "origin": [fields["o" + axis] for axis in tile.AXES],
+        "direction": [fields["d" + axis] for axis in tile.AXES],
+        "time": fields["time"],
+        "tmin": fields["tmin"],
+        "tmax": fields["tmax"],
+        "prim_id": fields["tag"] & 0xFFFFFF,
+        "inst_id": (fields["tag"] >> 24) & 0xFF,
+        "tri_index": entry,
+        "inst_index": entry,
+    }
+
+
+def corner_keyframes(fields):
+    """Transform rows and vertices of keyframes a and b as lists of FP32 words."""
+    transform = [[[fields[f"{key}[{k}][{j}]"] for j in range(4)] for k in range(3)] for key in ("Ta", "Tb")]
+    corners = [[[fields[f"{key}[{k}].{axis}"] for axis in tile.AXES] for k in range(3)] for key in ("Va", "Vb")]
+    return transform, corners
+
+
+def corner_fills(fields, entry):
+    """Fill beats of one case as (address, data): three transform rows, then three vertices."""
+    (transform_a, transform_b), (vertices_a, vertices_b) = corner_keyframes(fields)
+    fills = [((k << 7) | entry, fill_word(transform_a[k], transform_b[k])) for k in range(3)]
+    fills += [((1 << 9) | (k << 7) | entry, fill_word(vertices_a[k], vertices_b[k])) for k in range(3)]
+    return fills
+
+
+def corner_result(candidate, fills):
+    """Result of a top candidate against the fill beats of its entries, as the top sees them."""
+    rows = {(address >> 9, (address >> 7) & 3): data for address, data in fills}
+
+    def half(data, offset, count):
+        return [(data >> (offset + 32 * index)) & 0xFFFFFFFF for index in range(count)]
+
+    transform_a = [half(rows[(0, k)], 0, 4) for k in range(3)]
+    transform_b = [half(rows[(0, k)], 128, 4) for k in range(3)]
+    vertices_a = [half(rows[(1, k)], 0, 3) for k in range(3)]
+    vertices_b = [half(rows[(1, k)], 128, 3) for k in range(3)]
+    tag = (candidate["inst_id"] << 24) | candidate["prim_id"]
+    fields = tile.make_candidate(candidate["time"], candidate["tmin"], candidate["tmax"], candidate["origin"],
+                                 candidate["direction"], transform_a, transform_b, vertices_a, vertices_b, tag)
+    return tile.evaluate(fields)
+
+
+def corner_lines(cases):
+    assert len(cases) <= TRANSFORM_ENTRIES
+    lines = []
+    for entry, (name, fields) in enumerate(cases):
+        candidate = corner_candidate(fields, entry)
+        fills = corner_fills(fields, entry)
+        result = corner_result(candidate, fills)
+        lines.append(f"// {name}")
+        lines += [f"{address:03x} {data:064x}" for address, data in fills]
+        lines.append(f"{cand_data(candidate):096x} {result.hit:x} {word(result.t)} {word(result.u)} {word(result.v)}")
+    return lines
+
+
 def generate(out):
     rnd = random.Random(20)
     write_lines(out / "fma_vectors.hex", fma_lines(fma_cases(rnd)))
@@ -732,6 +798,8 @@ def generate(out):
     candidates = [top_candidate(rnd, transforms, vertices) for _ in range(TOP_CANDIDATES)]
     write_lines(out / "top_cache.hex", cache_lines(transforms, vertices))
     write_lines(out / "top_cands.hex", top_lines(candidates, transforms, vertices))
+
+    write_lines(out / "top_corners.hex", corner_lines(corner_cases()))
     return cases, candidates, transforms, vertices
 
 
@@ -751,6 +819,9 @@ def main(argv=None):
         changed += len(set(results)) > 1
     print(f"top candidates: {len(candidates)}, hits per version pair 00 01 10 11: {per_version}, "
           f"outcome changed by a version: {changed}")
+    corners = [corner_result(corner_candidate(fields, entry), corner_fills(fields, entry)).hit
+               for entry, (_, fields) in enumerate(corner_cases())]
+    print(f"top corner cases: {len(corners)}, hits: {sum(corners)}")
     return 0
 
 

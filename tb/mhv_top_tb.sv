@@ -3,6 +3,7 @@
 module mhv_top_tb;
 
   localparam int RECORD_LIMIT = 1024;
+  localparam int CORNER_LIMIT = 64;
   localparam int ERROR_LIMIT = 40;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam logic [1:0] UNDEFINED = 2'd2;
@@ -184,6 +185,7 @@ module mhv_top_tb;
   int refill_phases = 8;
   int refill_candidates = 6;
   int counter_rays = 12;
+  int corner_depth = 4;
 
   // random numbers, own generator so that runs repeat on any simulator
   logic [31:0] random_state = 32'h2545_F491;
@@ -239,6 +241,41 @@ module mhv_top_tb;
     if (record_count < 16)
       fail($sformatf("only %0d candidate records", record_count));
     $display("vectors: %0d candidate records", record_count);
+  endtask
+
+  // tile corner cases, each line group holding six fill beats, the candidate and hit, t, u and v
+  logic [9:0] corner_fill_addr [CORNER_LIMIT][6];
+  logic [255:0] corner_fill_data [CORNER_LIMIT][6];
+  logic [383:0] corner_cand [CORNER_LIMIT];
+  logic corner_hit [CORNER_LIMIT];
+  logic [31:0] corner_t [CORNER_LIMIT];
+  logic [31:0] corner_u [CORNER_LIMIT];
+  logic [31:0] corner_v [CORNER_LIMIT];
+  int corner_total = 0;
+  bit corner_run = 1'b0;
+
+  task automatic load_corners();
+    logic [383:0] corner_words [CORNER_LIMIT * 17];
+    for (int i = 0; i < CORNER_LIMIT * 17; i++)
+      corner_words[i] = '1;
+    $readmemh("tests/cases/top_corners.hex", corner_words);
+    corner_total = 0;
+    while (corner_total < CORNER_LIMIT && corner_words[17 * corner_total + 12] != '1) begin
+      int base = 17 * corner_total;
+      for (int beat = 0; beat < 6; beat++) begin
+        corner_fill_addr[corner_total][beat] = corner_words[base + 2 * beat][9:0];
+        corner_fill_data[corner_total][beat] = corner_words[base + 2 * beat + 1][255:0];
+      end
+      corner_cand[corner_total] = corner_words[base + 12];
+      corner_hit[corner_total] = corner_words[base + 13][0];
+      corner_t[corner_total] = corner_words[base + 14][31:0];
+      corner_u[corner_total] = corner_words[base + 15][31:0];
+      corner_v[corner_total] = corner_words[base + 16][31:0];
+      corner_total++;
+    end
+    if (corner_total < 40)
+      fail($sformatf("only %0d corner cases", corner_total));
+    $display("vectors: %0d corner cases", corner_total);
   endtask
 
   // core reset, counted in core edges after the pin falls and rises
@@ -456,6 +493,21 @@ module mhv_top_tb;
       end
       if (word[327])
         slot_state[slot] = SLOT_CLOSED;
+    end
+    if (corner_run) begin
+      if (record >= corner_total || corner_cand[record][340:328] != word[340:328]) begin
+        fail($sformatf("bench: candidate with unknown corner case %0d", record));
+        return;
+      end
+      if (corner_hit[record]) begin
+        ray_hit[slot] = 1'b1;
+        ray_t[slot] = corner_t[record];
+        ray_u[slot] = corner_u[record];
+        ray_v[slot] = corner_v[record];
+        ray_prim[slot] = word[311:288];
+        ray_inst[slot] = word[319:312];
+      end
+      return;
     end
     if (record >= record_count || record_cand[record][340:328] != word[340:328]) begin
       fail($sformatf("bench: candidate with unknown record %0d", record));
@@ -1361,6 +1413,53 @@ module mhv_top_tb;
     wait_quiet("backpressure random");
     check_registers("backpressure");
     res_mode = 0;
+    group_end();
+  endtask
+
+  // tile corners
+  // Each case goes out 16 times in a row as one-candidate rays, after every fill is written so that the interlock
+  // holds nothing. With no gap in the stream dispatch fills every slot, so the 16 copies land on the 16 tiles
+  // whatever the slot phase at the start.
+  task automatic run_corners();
+    int sent = 0;
+    int dry = 0;
+    int slot;
+    logic [383:0] word;
+    logic [31:0] noise;
+    res_mode = 0;
+    corner_run = 1'b1;
+
+    group_start("corners fill");
+    for (int i = 0; i < corner_total; i++)
+      for (int beat = 0; beat < 6; beat++)
+        push_fill_raw(corner_fill_addr[i][beat], corner_fill_data[i][beat]);
+    wait_quiet("corners fill");
+    expect_reg(REG_FILL_COUNT, model_fill_count, "corners fill");
+    group_end();
+
+    group_start("corners on every tile");
+    while (sent < corner_total * tile_total) begin
+      @(negedge clk);
+      if (sent > 0 && !cand_valid)
+        dry++;
+      if (cand_queue.size() < corner_depth && free_slots() > 0) begin
+        slot = take_slot();
+        noise = random32();
+        word = corner_cand[sent / tile_total];
+        word[325:320] = slot[5:0];
+        word[327:326] = 2'b11;
+        word[367:341] = noise[26:0];
+        word[383:368] = 16'(sent / tile_total);
+        cand_queue.push_back(word);
+        cand_delay.push_back(0);
+        sent++;
+      end
+    end
+    wait_quiet("corners on every tile");
+    check(dry == 0, $sformatf("candidate stream ran dry for %0d cycles, so a case may have missed a tile", dry));
+    check(model_result_count == sent, $sformatf("%0d results for %0d corner rays", model_result_count, sent));
+    check_registers("corners");
+    corner_run = 1'b0;
     group_end();
   endtask
 
@@ -2300,6 +2399,8 @@ module mhv_top_tb;
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ seed;
     load_vectors();
+    if (test_name == "corners")
+      load_corners();
 
     fork
       begin
@@ -2321,7 +2422,8 @@ module mhv_top_tb;
 
     // the workload and the ray mixes draw on every record, the other runs on the first 64
     group_start("cache fill");
-    fill_cache(test_name == "workload" || test_name == "rays" ? record_count : 64);
+    if (test_name != "corners")
+      fill_cache(test_name == "workload" || test_name == "rays" ? record_count : 64);
     wait_quiet("cache fill");
     if (test_name == "regs")
       check_registers("cache fill");
@@ -2340,6 +2442,7 @@ module mhv_top_tb;
       "fabric_reset": fork run_fabric_reset(); join
       "core_reset_ahb": fork run_core_reset_ahb(); join
       "regs": fork run_regs(); join
+      "corners": fork run_corners(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

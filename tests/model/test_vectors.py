@@ -10,7 +10,7 @@ from model import vectors
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 FILES = ("fma_vectors.hex", "seed_vectors.hex", "tile_vectors.hex", "tile_directed.txt", "top_cache.hex",
-         "top_cands.hex")
+         "top_cands.hex", "top_corners.hex")
 
 
 def body(name):
@@ -206,6 +206,75 @@ class TopFiles(unittest.TestCase):
         self.assertGreater(changed, count * 0.5)
         self.assertTrue(all(fp32.exponent_of(int(line.split()[2], 16)) != 0xFF for line in self.candidates
                             if line.split()[1] == "1"))
+
+
+def corner_records(lines):
+    """(name, fills, candidate, listed result) for each case of top_corners.hex."""
+    records = []
+    for start in range(0, len(lines), 8):
+        name = lines[start].removeprefix("// ")
+        fills = [tuple(int(x, 16) for x in line.split()) for line in lines[start + 1:start + 7]]
+        parts = lines[start + 7].split()
+        records.append((name, fills, int(parts[0], 16), tuple(int(x, 16) for x in parts[1:])))
+    return records
+
+
+def corner_mismatches(lines):
+    problems = []
+    for name, fills, data, listed in corner_records(lines):
+        words = words_of(data, 9)
+        tri_index = (data >> 328) & 0x7F
+        inst_index = (data >> 335) & 0x3F
+        if data >> 341 or (data >> 320) & 0xFF:
+            problems.append(f"{name}: slot, first, last or reserved bits set")
+        addresses = sorted(address for address, _ in fills)
+        wanted = [(k << 7) | inst_index for k in range(3)] + [512 | (k << 7) | tri_index for k in range(3)]
+        if addresses != wanted:
+            problems.append(f"{name}: fills {addresses} miss the candidate's entries")
+        rows = {address: value for address, value in fills}
+        for k in range(3):
+            vertex = rows.get(512 | (k << 7) | tri_index, 0)
+            if words_of(vertex, 8)[3] or words_of(vertex, 8)[7]:
+                problems.append(f"{name}: unused vertex word set")
+        fields = tile.make_candidate(
+            words[6], words[7], words[8], words[0:3], words[3:6],
+            [words_of(rows.get((k << 7) | inst_index, 0), 4) for k in range(3)],
+            [words_of(rows.get((k << 7) | inst_index, 0) >> 128, 4) for k in range(3)],
+            [words_of(rows.get(512 | (k << 7) | tri_index, 0), 3) for k in range(3)],
+            [words_of(rows.get(512 | (k << 7) | tri_index, 0) >> 128, 3) for k in range(3)], 0)
+        if tuple(tile.evaluate(fields))[:4] != listed:
+            problems.append(f"{name}: listed {listed} against {tuple(tile.evaluate(fields))[:4]}")
+    return problems
+
+
+class TopCorners(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        _, cls.lines = body("top_corners.hex")
+
+    def test_results_follow_fills(self):
+        self.assertEqual(corner_mismatches(self.lines), [])
+
+    def test_every_tile_case_once(self):
+        cases = vectors.directed_candidates() + vectors.datapath_candidates()
+        records = corner_records(self.lines)
+        self.assertEqual([name for name, *_ in records], [name for name, _ in cases])
+        for (name, fields), (_, _, data, listed) in zip(cases, records):
+            self.assertEqual(tuple(tile.evaluate(fields))[:4], listed, name)
+        self.assertEqual(len({data >> 328 for _, _, data, _ in records}), len(records))
+        self.assertTrue(0.3 < sum(listed[0] for *_, listed in records) / len(records) < 0.8)
+
+    def test_bad_result_is_seen(self):
+        lines = list(self.lines)
+        parts = lines[7].split()
+        parts[2] = f"{int(parts[2], 16) ^ 1:08x}"
+        lines[7] = " ".join(parts)
+        self.assertEqual(len(corner_mismatches(lines)), 1)
+        lines = list(self.lines)
+        address, value = lines[9].split()
+        lines[9] = f"{address} {int(value, 16) ^ (1 << 20):064x}"
+        self.assertEqual(len(corner_mismatches(lines)), 1)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,68 @@
+export DESIGN_NAME = mhv_top
+export PLATFORM = asap7
+
+export TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# sources, in the order of the design file
+# The tile's RTL stays out: slang hands a black-boxed module all its parameters, localparams
+# included, which the tile's Liberty cell lacks, so the tile is taken from its Liberty view alone.
+TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/mhv_top.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/tile/%,$(TOP_SOURCES)))
+export SDC_FILE = $(TOP_FLOW_DIR)/mhv_top.func.sdc
+
+# hardened tile, one view per corner from its placed database
+TILE_VIEWS ?= $(PROJECT_DIR)/build/mhv_tile/views
+TILE_LEF ?= $(PROJECT_DIR)/build/mhv_tile/results/asap7/mhv_tile/base/mhv_tile.lef
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/mhv_tile_SS.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/mhv_tile_FF.lib
+
+# cache and reorder SRAMs from the platform, which ship a single view
+RAM_CELLS = fakeram7_64x256 fakeram_256x128 fakeregfile_64x64
+RAM_LEFS = $(foreach cell,$(RAM_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+RAM_LIBS = $(foreach cell,$(RAM_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
+
+export ADDITIONAL_LEFS = $(TILE_LEF) $(RAM_LEFS)
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(RAM_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(RAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(RAM_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channels.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/anchors.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/anchors_release.tcl
+export PLACE_DENSITY = 0.45
+
+# The band is about 5% full, so inflating cells does not lower the congestion estimate. In two
+# runs the routability mode took about 3,800 extra iterations and ended above its target.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# One timing-driven pass at 25% overflow, where the placement has settled. Each pass runs a
+# full repair of the lane buses, about ten minutes here, and the stock two passes took over
+# half an hour of global placement.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 25

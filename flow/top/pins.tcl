@@ -1,0 +1,107 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+proc edge_region {edge low high dbu} {
+  return [format "%s:%.3f-%.3f" $edge [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
+set band_low [[[$block findInst u_tile0] getBBox] yMax]
+set band_high [[[$block findInst u_tile8] getBBox] yMin]
+
+# candidate and result ports, west edge within the band
+set result_top [expr {$band_low + 32 * $dbu}]
+set_io_pin_constraint -region [edge_region left [expr {$band_low + 2 * $dbu}] $result_top $dbu] \
+  -pin_names [port_names {res_valid res_data[*] res_ready}]
+set_io_pin_constraint -region [edge_region left [expr {$result_top + 2 * $dbu}] [expr {$band_high - 2 * $dbu}] $dbu] \
+  -pin_names [port_names {cand_valid cand_data[*] cand_ready}]
+
+# south edge, by tile column
+# These pins reach the band on M7 over the south row.
+set column_x {}
+for {set column 0} {$column < 8} {incr column} {
+  set box [[$block findInst u_tile$column] getBBox]
+  lappend column_x [list [$box xMin] [$box xMax]]
+}
+proc column_middle {column_x column} {
+  lassign [lindex $column_x $column] low high
+  return [expr {($low + $high) / 2}]
+}
+
+# core clock at the southwest corner, with its reset
+lassign [lindex $column_x 0] west_x
+set_io_pin_constraint -region [edge_region bottom $west_x [expr {$west_x + 2 * $dbu}] $dbu] -pin_names clk
+set_io_pin_constraint -region [edge_region bottom [expr {$west_x + 4 * $dbu}] [expr {$west_x + 8 * $dbu}] $dbu] -pin_names rst_n
+
+# scan enable
+set_io_pin_constraint -region [edge_region bottom [expr {$west_x + 12 * $dbu}] [expr {$west_x + 20 * $dbu}] $dbu] \
+  -pin_names scan_en
+
+# the top's own chains, each pin below the flop at its end of the chain
+# The chains are stitched by placement before the pins are placed, so their ends are known.
+foreach chain {32 33 34 35} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set x ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set x [lindex [$iterm getAvgXY] 1]
+    }
+    if {$x eq ""} {
+      error "pins: $port reaches no flop"
+    }
+    set_io_pin_constraint -region [edge_region bottom [expr {$x - 4 * $dbu}] [expr {$x + 4 * $dbu}] $dbu] -pin_names [list $port]
+  }
+}
+
+# fabric clock and AHB-Lite, under column 1
+lassign [lindex $column_x 1] ahb_x
+set_io_pin_constraint -region [edge_region bottom [expr {$ahb_x + 5 * $dbu}] [expr {[column_middle $column_x 1] - 8 * $dbu}] $dbu] \
+  -pin_names [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hreadyout hrdata[*] hresp}]
+
+# tile chains, under the column of their tiles
+for {set column 0} {$column < 8} {incr column} {
+  set names {}
+  foreach tile [list $column [expr {$column + 8}]] {
+    foreach chain {0 1} {
+      set index [expr {2 * $tile + $chain}]
+      lappend names "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+  }
+  set middle [column_middle $column_x $column]
+  set_io_pin_constraint -region [edge_region bottom [expr {$middle - 5 * $dbu}] [expr {$middle + 5 * $dbu}] $dbu] -pin_names $names
+}
+
+# fill port, below the middle of the band between the chains of columns 3 and 4
+set_io_pin_constraint -region [edge_region bottom [expr {[column_middle $column_x 3] + 10 * $dbu}] \
+  [expr {[column_middle $column_x 4] - 10 * $dbu}] $dbu] \
+  -pin_names [port_names {fill_valid fill_addr[*] fill_data[*] fill_ready}]
+
+# M7 straps
+# The south pins are on M7 and run north from the die edge, so no pin may sit under a strap.
+set excludes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      dict set excludes [$box xMin] [$box xMax]
+    }
+  }
+}
+set clearance [expr {round(0.1 * $dbu)}]
+set exclude_args {}
+dict for {low high} $excludes {
+  lappend exclude_args -exclude [edge_region bottom [expr {$low - $clearance}] [expr {$high + $clearance}] $dbu]
+}
+set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclude_args]
+puts "pins: [llength $excludes] M7 straps kept clear on the south edge"

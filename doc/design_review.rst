@@ -11,7 +11,7 @@ Finding      Failing case                                     Severity  Fix     
 ============ ================================================ ========= ================================================ ==============================================
 R1           A tile takes A at cycle 0 and B at cycle 64.     high      Every scratch value lives at most 64 cycles or   Tile bench run ``test=r1``. Schedule
              B's tmin, tmax and tag overwrite A's before A's            takes a parity address (tmin, tmax); the tag     generator lifetime check, seen to fail in
-             compare, so A is judged against B's interval              waits in a two-entry register; the generator     ``tests/model/test_schedule.py``.
+             compare, so A is judged against B's interval               waits in a two-entry register; the generator     ``tests/model/test_schedule.py``.
              and merged into B's ray.                                   checks lifetimes.
 R2           Gather latency grows with the column, so slot 7  high      Results arrive in dispatch order at least one    Top bench run ``test=rays`` (one ray over
              (east end) and slot 8 (west end) of one ray                cycle apart; the merge pipeline takes one a      every pair of consecutive slots, the east to
@@ -21,20 +21,20 @@ R3           A registered res_ready gives ray A twice when    medium    res_read
              res_ready is high two cycles running.                      controls drive their port registers' enables
                                                                         directly.
 R4           Fill acceptance and dispatch are up to 12        medium    An interlock orders fills and candidates by      Top bench run ``test=refill``.
-             cycles apart, so of three candidates on one               acceptance.
+             cycles apart, so of three candidates on one                acceptance.
              triangle a refill is missed by the first and
              seen by the later ones.
 R5           rst_n falling just before an edge lets ports     high      Synchronizers assert and release on the clock;   Top bench runs ``test=core_reset`` and
-             accept one more transfer and leaves the first             the ready and valid outputs are gated by the     ``test=fabric_reset``.
+             accept one more transfer and leaves the first              the ready and valid outputs are gated by the     ``test=fabric_reset``.
              reset edge untimed; hreadyout must stay high in            synchronized reset flop; the reset reaches the
              a fabric reset.                                            tiles through a timed register per column.
 R6           A two-edge rst_n pulse during an AHB-Lite read   medium-   The core reset is held 16 cycles and its state   Top bench run ``test=core_reset_ahb``.
-             gives ERROR for a performed access, and the next high      crosses by its own synchronizer; the core takes
-             access returns the abandoned read's data.                  a request only after seeing it low; the fabric
+             gives ERROR for a performed access, and the      high      crosses by its own synchronizer; the core takes
+             next access returns the abandoned read's data.             a request only after seeing it low; the fabric
                                                                         waits for the core and a low acknowledge.
 R7           Deciding the hit on scaled values: det 7 with u  medium    The hit is decided by signs of unscaled values,  Tile bench run ``test=directed`` with the
-             1 and v 6 misses, t 21 with tmax 3 misses, and            each by FMA; a huge det is prescaled by 2^-64.   model's directed cases (listed in
-             |det| above 2^126 flushes 1/det to 0 and gives                                                             ``tests/cases/tile_directed.txt``).
+             1 and v 6 misses, t 21 with tmax 3 misses, and             each by FMA; a huge det is prescaled by 2^-64.   model's directed cases (listed in
+             a det above 2^126 flushes 1/det to 0 and gives                                                              ``tests/cases/tile_directed.txt``).
              a false hit at t = 0.
 R8           Per-tile load and gather registers put the top   medium    Both per-tile stages are dropped; the tile       Cell count at first synthesis, in the run
              at about 17,000 cells against 13,000.                      registers load and done at its pins.             records.
@@ -55,9 +55,10 @@ S3           A fabric reset clears the request's address and  high      Payload 
              after the fabric sampled the acknowledge clears            them; after a fabric reset the request stays
              the read data.                                             low until the acknowledge is seen low.
 S4           A candidate whose origin overflowed has det 1    medium    The hit also needs none of the tested values     Tile bench run ``test=directed`` (the
-             and NaN in u, v and t. Signs alone report a hit            nor the reported t to be NaN.                    overflow case), and top bench run
-             at t = NaN, and the merge then depends on                                                                  ``test=rays``.
-             candidate order.
+             and NaN in u, v and t. Signs alone report a hit            nor the reported t to be NaN.                    overflow case), top bench run ``test=rays``
+             at t = NaN, and the merge then depends on                                                                   (a NaN candidate before and after a hit in
+             candidate order.                                                                                            one ray) and ``test=corners`` (the overflow
+                                                                                                                         case on every tile).
 ============ ================================================ ========= ================================================ ==============================================
 
 One finding was answered without a change. Output budgets against about 570 ps of port-register clock latency,

@@ -1,0 +1,12 @@
+Runs
+====
+
+Timing is at SS with the run's parasitics (placement estimate before routing, extracted after), in ps. Overflow is
+the global router's total, DRC the detailed router's count. Cell area is the standard-cell area without macros.
+
+================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
+Run              Level Stage reached   WNS      TNS       Hold WNS  Overflow   DRC    Cell area  Record
+================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
+tile_place_1     tile  global place    -54.9    -773      +14.4     185,244    --     4,770 um2  tile_place_1.rst
+top_place_1      top   global place    -473.6   --        -5        --         --     --         top_place_1.rst
+================ ===== =============== ======== ========= ========= ========== ====== ========== =====================

@@ -13,7 +13,7 @@ TOP_MACRO_MODELS = --library sim/macros/fakeram7_64x256.sv \
 	--library sim/macros/fakeregfile_64x64.sv
 
 .PHONY: checks check-rtl check-four-state-tile check-four-state-top check-scan-tile check-scan-top \
-	check-vt-tile check-vt-top check-channels check-selftest
+	check-vt-tile check-vt-top check-channels check-flat-timing check-clock-tree check-selftest
 
 checks: check-rtl check-scan-tile check-scan-top check-vt-tile check-vt-top check-channels
 
@@ -51,11 +51,48 @@ check-vt-top:
 check-channels:
 	CHECK_ODB="$(TOP_CHECK_ODB)" $(CHECK_OPENROAD) scripts/channels.tcl
 
+# flat timing and clock tree of the routed top
+# Each tile is read from its own netlist and SPEF. ASAP7 has one set of extraction rules, so the
+# SPEF that the flow's final report writes serves both corners.
+FLAT_STA = timeout 3600 sta -no_init -no_splash -threads 3 -exit
+FLAT_MHV = FLOW_HOME=$(CHECK_FLOW_HOME) \
+	FLAT_TOP=mhv_top FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	FLAT_BLOCK=mhv_tile FLAT_BLOCK_COUNT=16 \
+	FLAT_BLOCK_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(TILE_RESULTS)/6_final.spef \
+	FLAT_MACROS='fakeram7_64x256 fakeram_256x128 fakeregfile_64x64'
+
+# one session for each corner and mode
+check-flat-timing:
+	status=0; \
+	for corner in SS FF; do \
+		for mode in func shift; do \
+			$(FLAT_MHV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/top/mhv_top.$$mode.sdc \
+				$(FLAT_STA) scripts/flat_timing.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+check-clock-tree:
+	$(FLAT_MHV) FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=flow/top/mhv_top.func.sdc $(FLAT_STA) scripts/clock_tree.tcl
+
 # self-test on deliberately bad inputs
 # expect_failure runs a check that must end with a CHECK ... FAIL line naming the given fault.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 SCAN_CASE = tests/cases/scan_pair.v
 SCAN_SELFTEST = python3 scripts/scan_shift.py --level scan_pair --clock clk --flow-home $(CHECK_FLOW_HOME) --timeout 300
+
+# The twin design is two copies of a small routed block under a small routed top, made by
+# tests/flat_timing/generate.sh. Its bad cases change one net of a SPEF or the clock period. They
+# name nets and figures of the committed files, so they must be checked again after a new generation.
+TWIN = tests/flat_timing
+TWIN_STA = timeout 300 sta -no_init -no_splash -threads 3 -exit
+TWIN_DESIGN = FLOW_HOME=$(CHECK_FLOW_HOME) \
+	FLAT_TOP=twin_top FLAT_TOP_NETLIST=$(TWIN)/twin_top.final.v \
+	FLAT_BLOCK=twin_tile FLAT_BLOCK_COUNT=2 FLAT_BLOCK_NETLIST=$(TWIN)/twin_tile.final.v
+TWIN_FUNC_SS = FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=$(TWIN)/twin_top.func.sdc
+TWIN_TOP_SPEF = $(TWIN)/twin_top.final.spef
+TWIN_TILE_SPEF = $(TWIN)/twin_tile.final.spef
+EDIT_SPEF = awk -f $(TWIN)/edit_spef.awk
 
 define expect_failure
 	$(1) > $(2) 2>&1; status=$$?; cat $(2); \
@@ -92,5 +129,27 @@ check-selftest:
 	CHECK_ODB=$(SELFTEST_DIR)/channels_rows.odb $(CHECK_OPENROAD) scripts/channels.tcl
 	$(call expect_failure,CHECK_ODB=$(SELFTEST_DIR)/channels_wide.odb $(CHECK_OPENROAD) scripts/channels.tcl,$(SELFTEST_DIR)/channels_wide.log,north row channel 14.040 um over 12.0 um)
 	$(call expect_failure,CHECK_ODB=$(SELFTEST_DIR)/channels_unflipped.odb $(CHECK_OPENROAD) scripts/channels.tcl,$(SELFTEST_DIR)/channels_unflipped.log,u_tile8 is R0 in the north row)
+
+	for corner in SS FF; do \
+		for mode in func shift; do \
+			$(TWIN_DESIGN) FLAT_TOP_SPEF=$(TWIN_TOP_SPEF) FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) \
+				FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(TWIN)/twin_top.$$mode.sdc \
+				$(TWIN_STA) scripts/flat_timing.tcl || exit 1; \
+		done; \
+	done
+	$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(TWIN_TOP_SPEF) FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) \
+		$(TWIN_STA) scripts/clock_tree.tcl
+	$(call expect_failure,$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(SELFTEST_DIR)/twin_missing.spef FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) $(TWIN_STA) scripts/flat_timing.tcl,$(SELFTEST_DIR)/twin_missing.log,missing file $(SELFTEST_DIR)/twin_missing.spef)
+	$(EDIT_SPEF) -v net=clk -v drop=1 $(TWIN_TILE_SPEF) > $(SELFTEST_DIR)/twin_tile_no_clk.spef
+	$(call expect_failure,$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(TWIN_TOP_SPEF) FLAT_BLOCK_SPEF=$(SELFTEST_DIR)/twin_tile_no_clk.spef $(TWIN_STA) scripts/flat_timing.tcl,$(SELFTEST_DIR)/twin_tile_no_clk.log,4 loads missing from the parasitics of their nets)
+	$(EDIT_SPEF) -v net=clknet_1_1__leaf_clk -v ohms=20000 $(TWIN_TOP_SPEF) > $(SELFTEST_DIR)/twin_slow_leaf.spef
+	$(call expect_failure,$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(SELFTEST_DIR)/twin_slow_leaf.spef FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) $(TWIN_STA) scripts/clock_tree.tcl,$(SELFTEST_DIR)/twin_slow_leaf_tree.log,skew_core_clk FAIL 185.5 ps)
+	$(call expect_failure,$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(SELFTEST_DIR)/twin_slow_leaf.spef FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) $(TWIN_STA) scripts/flat_timing.tcl,$(SELFTEST_DIR)/twin_slow_leaf_flat.log,skew_core_clk FAIL 185.5 ps)
+	$(EDIT_SPEF) -v net=clk -v ohms=40000 $(TWIN_TOP_SPEF) > $(SELFTEST_DIR)/twin_slow_root.spef
+	$(call expect_failure,$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(SELFTEST_DIR)/twin_slow_root.spef FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) $(TWIN_STA) scripts/clock_tree.tcl,$(SELFTEST_DIR)/twin_slow_root.log,insertion_core_clk FAIL 628.2 ps)
+	$(EDIT_SPEF) -v net=clknet_1_1__leaf_clk_regs -v ohms=40000 $(TWIN_TILE_SPEF) > $(SELFTEST_DIR)/twin_tile_late_leaf.spef
+	$(call expect_failure,$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(TWIN_TOP_SPEF) FLAT_BLOCK_SPEF=$(SELFTEST_DIR)/twin_tile_late_leaf.spef $(TWIN_STA) scripts/flat_timing.tcl,$(SELFTEST_DIR)/twin_tile_late_leaf.log,block_hold FAIL -49.4 ps)
+	sed -e 's/-period 1176/-period 150/' $(TWIN)/twin_top.func.sdc > $(SELFTEST_DIR)/twin_fast.sdc
+	$(call expect_failure,$(TWIN_DESIGN) FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=$(SELFTEST_DIR)/twin_fast.sdc FLAT_TOP_SPEF=$(TWIN_TOP_SPEF) FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) $(TWIN_STA) scripts/flat_timing.tcl,$(SELFTEST_DIR)/twin_fast.log,setup_core_clk FAIL -776.4 ps)
 
 	@echo "check-selftest: every check passed its good case and failed each bad one"

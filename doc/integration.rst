@@ -1,0 +1,53 @@
+Medellin-MHV integration notes
+==============================
+
+Medellin-MHV is delivered as the hard macro ``mhv_top``, which contains sixteen copies of the hardened tile
+``mhv_tile``. These notes give what the chip needs to place, feed, clock and test the macro. Ports, registers and
+their behaviour are given in the interface specification, and the floorplan and clocking in the specification.
+
+Views
+-----
+
+Every view is rebuilt by ``make signoff`` from the repository. The paths are under ``build/``.
+
+=================================== ================================================================= ==========
+View                                Path                                                              Level
+=================================== ================================================================= ==========
+layout (GDS)                        ``mhv_top/results/asap7/mhv_top/base/6_final.gds``                top
+netlist                             ``mhv_top/results/asap7/mhv_top/base/6_final.v``                  top
+parasitics (SPEF)                   ``mhv_top/results/asap7/mhv_top/base/6_final.spef``               top
+constraints                         ``flow/top/mhv_top.func.sdc``, ``flow/top/mhv_top.shift.sdc``     top
+scan chains                         ``mhv_top/results/asap7/mhv_top/base/scan_chains.txt``            top
+tile layout, netlist, parasitics    ``mhv_tile/results/asap7/mhv_tile/base/6_final.{gds,v,spef}``     tile
+tile timing (SS, TT, FF)            ``mhv_tile/views/mhv_tile_{SS,TT,FF}.lib``                        tile
+tile abstract                       ``mhv_tile/results/asap7/mhv_tile/base/mhv_tile.lef``             tile
+=================================== ================================================================= ==========
+
+The chip can time the macro flat, from both netlists with each level's SPEF, as the project's flat timing check
+does. The macro's abstract and its own timing views are not written yet.
+
+Power
+-----
+
+The macro has one supply pair, ``VDD`` and ``VSS``, on its M9 straps, which run north to south at a pitch of
+21.6 um for each net. The macro is fed from the GPU's bump array above it. ``VDD`` bumps stand at x and y of 25 um
+plus multiples of 50 um from the macro's origin, and ``VSS`` bumps at 50 um plus multiples of 50 um, so that each
+net has a bump every 50 um in both directions. Each bump lands on the straps of its net under its 16 um pad, or
+on the nearest one where the pad falls between two straps. Sign-off feeds the grid at exactly these points,
+which ``make top-bumps`` writes from the database. The static drop limit of 2% is shared as 0.5% inside a tile
+and 1.5% in the top, at the SS corner, with 4 mW for each SRAM.
+
+Clocks and budgets
+------------------
+
+``clk`` enters at the southwest corner. Port budgets count from the mean
+clock arrival at the port registers. The arrival is measured on the routed macro and given here once the top's
+clock tree is built. It is not yet measured.
+
+Test
+----
+
+Scan shift uses ``scan_en`` high, with the clocks at the shift period of 10 ns. Every flip-flop except the
+synchronizers is on a chain. There are 36 chains: two in each tile, each brought to its own port pair, three in
+the top's core domain and one in its fabric domain. The chain file lists each chain's flops in shift order from
+its ``scan_in`` port.

@@ -468,6 +468,8 @@ DATAPATH_CORNERS = {
     "nan_keyframe_at_time_zero_slot0": (("m[0][0]", 0, "zero times nan"),),
     "nan_keyframe_at_time_zero_slot1": (("m[0][1]", 1, "zero times nan"),),
     "zero_direction_on_plane": (),
+    "infinite_keyframe_at_time_zero_slot0": (("m[0][0]", 0, "zero times infinity"),),
+    "infinite_keyframe_at_time_zero_slot1": (("m[0][1]", 1, "zero times infinity"),),
 }
 
 
@@ -540,6 +542,32 @@ def datapath_candidates():
     # a zero direction from a point of the triangle leaves det, u, v, w, t, tlo and thi all zero
     cases.append(("zero_direction_on_plane", still_candidate([0.25, 0.25, 0.0], [0.0, 0.0, 0.0], unit,
                                                              tag=0x080000000F)))
+
+    # An infinite keyframe b at time 0 makes the interpolation 0 * inf, so the element is NaN and the candidate
+    # misses. Read as a large finite b, the product would vanish and the candidate would hit.
+    for name, j, tag in (("infinite_keyframe_at_time_zero_slot0", 0, 0x0800000010),
+                         ("infinite_keyframe_at_time_zero_slot1", 1, 0x0800000011)):
+        fields = still_candidate([0.25, 0.25, 4.0], down, unit, time=0.0, tag=tag)
+        fields[f"Tb[0][{j}]"] = fp32.POS_INF
+        cases.append((name, fields))
+    return cases
+
+
+# det exponents one bit away from 0 and 0xFF, which the seed takes as special (127, 128, 253 and 254 come from
+# the cases above)
+SEED_EXPONENTS = (1, 2, 4, 8, 16, 32, 64, 191, 223, 239, 247, 251)
+
+
+def seed_candidates():
+    """A hit for each exponent of SEED_EXPONENTS, where a seed of +0 would report t = +0."""
+    cases = []
+    for index, biased in enumerate(SEED_EXPONENTS):
+        scale = biased - 127
+        across = 1.5 * 2.0 ** (scale - scale // 2)
+        up = 2.0 ** (scale // 2)
+        vertices = [[0.0, 0.0, 0.0], [across, 0.0, 0.0], [0.0, up, 0.0]]
+        cases.append((f"det_exponent_{biased}", still_candidate([0.25 * across, 0.25 * up, 1.0], [0.0, 0.0, -1.0],
+                                                                vertices, tmax=2.0, tag=0x0900000000 | index)))
     return cases
 
 
@@ -585,7 +613,7 @@ def tile_cases(rnd, count=400):
     while len(cases) < count:
         inside = rnd.random() < 0.62
         cases.append((None, random_candidate(rnd, inside)))
-    return cases + datapath_candidates()
+    return cases + datapath_candidates() + seed_candidates()
 
 
 def tile_lines(cases):
@@ -722,7 +750,7 @@ def top_lines(candidates, transforms, vertices):
 # tile corner cases through the top's ports
 
 def corner_cases():
-    return directed_candidates() + datapath_candidates()
+    return directed_candidates() + datapath_candidates() + seed_candidates()
 
 
 def corner_candidate(fields, entry):

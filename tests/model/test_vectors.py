@@ -59,7 +59,7 @@ class TileFile(unittest.TestCase):
 
     def test_directed_index(self):
         _, lines = body("tile_directed.txt")
-        named = dict(vectors.directed_candidates() + vectors.datapath_candidates())
+        named = dict(vectors.corner_cases())
         for line in lines:
             index, name = line.split()
             beats = [int(x, 16) for x in self.records[int(index)][:28]]
@@ -94,6 +94,8 @@ def corner_of(a, b, c, neg_p, neg_c):
     a, b, c = fp32.flush(a), fp32.flush(b), fp32.flush(c)
     if (fp32.is_zero(a) and fp32.is_nan(b)) or (fp32.is_nan(a) and fp32.is_zero(b)):
         return "zero times nan"
+    if (fp32.is_zero(a) and fp32.is_inf(b)) or (fp32.is_inf(a) and fp32.is_zero(b)):
+        return "zero times infinity"
     if any(fp32.exponent_of(x) == 0xFF for x in (a, b)) or fp32.is_nan(c):
         return None
     product_sign = fp32.sign_of(a) ^ fp32.sign_of(b) ^ neg_p
@@ -142,6 +144,38 @@ class DatapathCorners(unittest.TestCase):
                 a, b, c = (constants[x] if x in constants else values[x] for x in op.sources)
                 self.assertEqual(plan.slot[op_name], slot, f"{name}: {op_name} left FMA slot {slot}")
                 self.assertEqual(corner_of(a, b, c, op.neg_p, op.neg_c), corner, f"{name}: {op_name}")
+
+
+def seed_gaps(cases):
+    """Exponents one bit from 0 or 0xFF that no case gives det as a hit with a nonzero t."""
+    neighbours = {1 << bit for bit in range(8)} | {0xFF ^ (1 << bit) for bit in range(8)}
+    for _, fields in cases:
+        values = {}
+        result = tile.evaluate(fields, trace=values)
+        if result.hit and not fp32.is_zero(result.t):
+            neighbours.discard(fp32.exponent_of(values["det"]))
+    return sorted(neighbours)
+
+
+class SeedExponents(unittest.TestCase):
+
+    def test_cases_hit_at_their_exponent(self):
+        cases = vectors.seed_candidates()
+        self.assertEqual(len(cases), len(vectors.SEED_EXPONENTS))
+        for (name, fields), biased in zip(cases, vectors.SEED_EXPONENTS):
+            values = {}
+            result = tile.evaluate(fields, trace=values)
+            self.assertEqual(fp32.exponent_of(values["det"]), biased, name)
+            self.assertEqual(result.hit, 1, name)
+            self.assertEqual(result.t, fp32.ONE, name)
+            self.assertNotEqual(fp32.seed(values["det"])[0], 0, name)
+
+    def test_every_neighbour_covered(self):
+        self.assertEqual(seed_gaps(vectors.corner_cases()), [])
+
+    def test_missing_case_is_seen(self):
+        cases = [case for case in vectors.corner_cases() if case[0] != "det_exponent_191"]
+        self.assertEqual(seed_gaps(cases), [191])
 
 
 class TopFiles(unittest.TestCase):
@@ -257,7 +291,7 @@ class TopCorners(unittest.TestCase):
         self.assertEqual(corner_mismatches(self.lines), [])
 
     def test_every_tile_case_once(self):
-        cases = vectors.directed_candidates() + vectors.datapath_candidates()
+        cases = vectors.corner_cases()
         records = corner_records(self.lines)
         self.assertEqual([name for name, *_ in records], [name for name, _ in cases])
         for (name, fields), (_, _, data, listed) in zip(cases, records):

@@ -18,6 +18,7 @@
     "rtl/tile/mhv_seed.sv",
     "rtl/tile/mhv_fma.sv",
     "rtl/tile/mhv_tile_load.sv",
+    "rtl/tile/mhv_tile_read_group.sv",
     "rtl/tile/mhv_tile_scratch.sv",
     "rtl/tile/mhv_tile_seq.sv",
     "rtl/tile/mhv_tile_check.sv",

@@ -118,6 +118,10 @@ microsequencer      frame counter, stage valid bits, frame parity, micro-operati
 seed and compare    seed table on FMA slot 0 with FMA latency, hit compare and done register on slot 1
 =================== ==============================================================================================
 
+Each read port selects its word in two levels. The 64 words form eight read groups of eight (words ``8g`` to
+``8g + 7`` in group ``g``), and for each port and bit a group's AND-OR of select and word bit is a module of its
+own (``mhv_tile_read_group``) that synthesis keeps whole. The port bit is the OR of the eight group outputs.
+
 The FMA stages are: read (scratch multiplexers into the operand registers ``a_q``, ``b_q`` and ``c_q``), two
 multiplier stages (radix-4 Booth recoding and a carry-save tree, with the addend aligned beside them), addition with
 leading-zero anticipation, normalization and rounding into the result register ``result_q``, and the write into the
@@ -234,12 +238,14 @@ Floorplan
 
 The tile's core area is its final cell area over 0.54, at an aspect of 1.5:1 with the long edge horizontal. At the
 plan's estimate of 25,000 cells and 3,900 um2 after scan, clock tree and repair, the core is 7,220 um2, or about
-104 x 70 um. The outline is fixed from the first placed tile (see Sizes below). All tile pins lie on the north
-edge, the long edge, with ``clk`` at its middle. The scratch array is a central column of 32 bit slices stacked
-from the pin edge, bit ``b`` of all 64 words in its own slice. FMA0's operand and result registers lie west of the
-array and FMA1's east of it, in the same bit order. A placement script puts these registers in fixed slots before
-global placement, and the placer fills the logic around them. At least 95% of the sliced register bits must lie
-within one row of their slot on the routed tile. Tiles route on M1 to M5.
+104 x 70 um. The outline is fixed from the first placed tile (see Sizes below), whose synthesis gave 4,402 um2: the
+core is 119.448 x 79.650 um and the die 121.608 x 81.810 um. All tile pins lie on the north edge, the long edge,
+with ``clk`` at its middle. The scratch array is a central column of 32 bit slices stacked from the pin edge, bit
+``b`` of all 64 words in its own slice. In a slice, the eight words of a read group take two neighbouring columns
+of its four flop rows, so that each group's cells lie together and only the group outputs cross the slice. FMA0's
+operand and result registers lie west of the array and FMA1's east of it, in the same bit order. A placement script
+puts these registers in fixed slots before global placement, and the placer fills the logic around them. At least
+95% of the sliced register bits must lie within one row of their slot on the routed tile. Tiles route on M1 to M5.
 
 The top is a 4:1 rectangle with eight tiles in each of two rows and 10 um channels (plain channels of at most
 12 um). The south row is placed in R0
@@ -247,9 +253,11 @@ and the north row in MX, so all tile pins face the band between the rows. With a
 902 um long, and the die is about 946 x 236 um with a band of about 90 um. The band holds, from west to east, the
 candidate, result and commit logic with the two register files, then the dispatch controller with the six cache
 SRAMs at the middle of the band, each with its capture registers at its pin edge, and the gather chain along its
-length. If the band is lower than a vertex SRAM (84 um) plus its halos, the die is widened at the west end. The
-candidate and result pins lie on the west edge, facing the traversal unit, and the fill, AHB-Lite and test pins on
-the south edge. The fill pins lie below the middle of the band and reach it on M7 over the south row. The top's
+length, each link between the two columns of its pair. Each of the seven lanes is registered twice, once for
+columns 0 to 3 and once for columns 4 to 7, and each copy lies halfway between its source and the far end of its
+half, because a single lane register at the middle of the band cannot reach the end tiles within the period. If
+the band is lower than a vertex SRAM (84 um) plus its halos, the die is widened at the west end. The candidate and
+result pins lie on the west edge, facing the traversal unit, and the fill, AHB-Lite and test pins on the south edge. The fill pins lie below the middle of the band and reach it on M7 over the south row. The top's
 signals use M1 to M7, and only M7 over the tiles. M8 and M9 carry power.
 
 Clock tree and power grid
@@ -259,7 +267,9 @@ The core clock enters at the southwest corner from the GPU's clock spine, so mos
 M7 and M6 with a double-width rule runs from the pin to the middle of the band, and a three-level H-tree of placed
 buffers spreads it to the eight tile columns. Each leaf feeds the clock pins of its two tiles and a local tree for
 the top's registers in that column. The top's registers get extra latency equal to a tile's internal insertion
-delay, so that boundary paths need few hold buffers.
+delay (the clock tree path of the tile's view), so that boundary paths need few hold buffers. The SRAM clock pins
+are taken off the tree while it is built and then join the register tree of their column, next to their capture
+registers.
 
 ============================================ ============
 Insertion delay budget                       ps
@@ -279,6 +289,20 @@ and M9 straps over the whole die and joins the tiles at their M6 pins. The stati
 shared out between the levels, since their drops add: 0.5% inside a tile and 1.5% in the top, at the SS corner
 (0.63 V), with 4 mW for each SRAM. That is 3.2 mV for a tile and 9.5 mV for the top. The top is fed at the GPU's
 bump sites over the macro, whose pitch the integration notes give.
+
+Flat timing
+~~~~~~~~~~~
+
+The routed top is also timed flat, with each tile read from its own final netlist and parasitics, at SS and FF in
+both modes. Setup slack must be at least 0 at SS, and hold slack at least 0 at both corners. Hold is judged on every
+path and again on the paths that start and end inside one tile, which shows how much of the tile's own hold margin
+is left once the tile sits in the top.
+
+The insertion delay of a flip-flop is the late arrival of the rising clock edge at its clock pin, with the 5% late
+derate and the driving cell that the constraints place on ``clk``. The skew is the latest minus the earliest of
+these arrivals over every flip-flop of the block, tiles included, so both ends carry the same derate. Both are
+judged at SS in the functional mode, and the skew also in each corner and mode of flat timing. The fabric clock has
+no budget, and its insertion delay and skew are reported only.
 
 Scan
 ----
@@ -300,7 +324,7 @@ FMA pipelines per tile            2                         2 to 3 accepted; at 
 tile boundary budget              588 ps each side          half the period
 insertion delay                   567 ps with derate        400 ps top and 140 ps tile, 5% late derate
 static drop                       0.5% tile, 1.5% top       2% per rail in all
-tile outline                      104 x 70 um (estimate)    3,900 um2 / 0.54 at 1.5:1
+tile outline                      121.608 x 81.810 um       4,402 um2 x 1.15 / 0.54 at 1.5:1, 1.08 um margin
 top outline                       946 x 236 um (estimate)   two rows of eight tiles, 10 um channels, 4:1
 ================================= ========================= =====================================================
 

@@ -7,7 +7,10 @@ export PROJECT_DIR := $(abspath $(TILE_FLOW_DIR)/../..)
 # sources, in the order of the design file
 TILE_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/mhv_tile.json)
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(TILE_SOURCES))
-export SDC_FILE = $(TILE_FLOW_DIR)/mhv_tile.func.sdc
+# The flow reads its own constraints, which leave scan_en free (see the file). The flow
+# unsets SDC_FILE after synthesis, so the later hooks take the path from TILE_SDC.
+export TILE_SDC := $(TILE_FLOW_DIR)/mhv_tile.flow.sdc
+export SDC_FILE = $(TILE_SDC)
 
 # synthesis
 # The stock adder map (FAx1, HAxp5) leaves the mantissa multipliers short of the period
@@ -28,6 +31,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# read only for the typical timing view, which sign-off's power and IR runs at the top use
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
 # 2,212 sites by 295 rows at 1.5:1, sized for 54% of the final cell area, with a 1.08 um margin
@@ -43,3 +48,31 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/place_slices.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
+
+# parasitic estimates, every stage
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/set_rc.tcl
+
+# clock tree
+# The tree builder takes the 1,752 flops outside the scratch, with BUFx12f, which is faster
+# than BUFx24 below about 90 fF, and clusters of up to 50 flops for two levels under its
+# root. The 64 word gates get their own tree in POST_CTS_TCL (clock_gates.tcl). Timing
+# repair waits for POST_CTS_TCL too, which reads the constraints again so that the port
+# budgets count from the built tree.
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 50
+export CTS_CLUSTER_DIAMETER = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routed ECO, before the final report
+# The flow repairs the scan enable tree at global route only with estimated wires, and the
+# routed tile left it and a few clock leaves over their slew limits. The ECO repairs them on
+# the routed and extracted database and routes only the nets it changed (eco.tcl).
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/eco.tcl
+export TILE_ECO_FILL_CELLS = $(FILL_CELLS)
+export TILE_ECO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
+export TILE_ECO_CLOCK_SLEW = 62
+export TILE_ECO_SETUP_MARGIN = 2
+export TILE_ECO_HOLD_MARGIN = 5

@@ -22,8 +22,10 @@ proc sliced_registers {block} {
 # The core is cut into 32 bands of equal height from the north edge, one per bit. In each
 # band four flop rows hold 16 scratch words each, at a pitch of three flop widths. The read
 # and write muxes of the words take about half the tile's cell area, and a pitch of two
-# flop widths left their column overflowing in global routing. FMA0's a, b, c and result
-# bits stand in one column west of the words and FMA1's in one column east.
+# flop widths left their column overflowing in global routing. Words 8g to 8g+7 share one
+# read group, so they fill columns 2g and 2g+1 of all four flop rows and their AND-OR
+# cluster stays local. FMA0's a, b, c and result bits stand in one column west of the
+# words and FMA1's in one column east.
 proc slice_slots {block flop_width} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -46,7 +48,7 @@ proc slice_slots {block flop_width} {
       set row [expr {$bit * $band_rows + int(($flop_row + 0.5) * $band_rows / 4)}]
       set y [expr {[$core yMax] - ($row + 1) * $row_height}]
       for {set column 0} {$column < 16} {incr column} {
-        set word [expr {$flop_row * 16 + $column}]
+        set word [expr {($column / 2) * 8 + $flop_row * 2 + $column % 2}]
         dict set slots scratch,$bit,$word [list [expr {$column_left + $column * $pitch}] $y]
       }
       dict set slots fma0,$bit,$flop_row [list [expr {$column_left - $pitch}] $y]

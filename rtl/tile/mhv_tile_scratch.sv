@@ -18,6 +18,7 @@ module mhv_tile_scratch #(
 
   localparam int WORDS = 64;
   localparam int READS = 3 * N_FMA;
+  localparam int GROUPS = WORDS / 8;
 
   logic [31:0][WORDS-1:0]       slice;
   logic [READS-1:0][WORDS-1:0]  read_select;
@@ -75,8 +76,20 @@ module mhv_tile_scratch #(
       assign read_select[p][w] = read_enable[p] & (read_addr[p] == 6'(w));
     end
 
+    // Each group of eight neighbouring words is reduced in its own cell cluster, so only
+    // the eight group outputs of a bit cross its slice to the port.
     for (genvar b = 0; b < 32; b++) begin : g_bit
-      assign read_data[p][b] = |(read_select[p] & slice[b]);
+      logic [GROUPS-1:0] group_data;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        mhv_tile_read_group u_group (
+          .select(read_select[p][8*g +: 8]),
+          .bits(slice[b][8*g +: 8]),
+          .data(group_data[g])
+        );
+      end
+
+      assign read_data[p][b] = |group_data;
     end
   end
 

@@ -95,12 +95,15 @@ foreach inst [$block getInsts] {
 }
 
 # Fix each cell on a free site of the given rows, nearest its target x, and tag it so that
-# anchors_release.tcl can free it after global placement.
+# scan_reorder.tcl can free it after global placement.
 proc fix_near {queue heights} {
   global pieces blocked
   set first [lindex $heights 0]
   foreach entry $queue {
     lassign $entry target inst
+    if {[$inst isFixed]} {
+      continue
+    }
     set width [[$inst getMaster] getWidth]
     set best ""
     foreach y $heights {
@@ -191,32 +194,171 @@ for {set tile 0} {$tile < 16} {incr tile} {
   puts "anchors: load mux of tile $tile, [llength $queue] cells in front of its load pins"
 }
 
-# ray lane
-# The ray lane register feeds all 16 load muxes, so it is fixed in the gap between the
-# transform and vertex SRAMs at the middle of the band, where the other six lanes start.
-# Left free, the candidate buffer pulls it to the west end, 900 um from the east tiles.
-set transform_east ""
-set vertex_west ""
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  switch -- [[$inst getMaster] getName] {
-    fakeram7_64x256 {
-      if {$transform_east eq "" || [$box xMax] > $transform_east} {
-        set transform_east [$box xMax]
-      }
+# lane registers
+# Every lane is registered twice, once for the west columns and once for the east ones. Each
+# copy is fixed halfway between its source and the far end of its half, so that the wire
+# before the register and the wire after it take about the same share of the period. The
+# sources are the SRAM pin edges and, for the ray lane, the middle of the band. Left free, a
+# copy would sit next to its source and drive the whole half from there.
+set load_west ""
+set load_east ""
+foreach tile {0 8 7 15} {
+  foreach iterm [[$block findInst u_tile$tile] getITerms] {
+    if {![string match load_* [[$iterm getMTerm] getName]]} {
+      continue
     }
-    fakeram_256x128 {
-      if {$vertex_west eq "" || [$box xMin] < $vertex_west} {
-        set vertex_west [$box xMin]
-      }
+    lassign [$iterm getAvgXY] found x y
+    if {$load_west eq "" || $x < $load_west} {
+      set load_west $x
+    }
+    if {$load_east eq "" || $x > $load_east} {
+      set load_east $x
     }
   }
 }
-set middle_x [expr {($transform_east + $vertex_west) / 2}]
 set band_y [expr {([[[$block findInst u_tile0] getBBox] yMax] + [[[$block findInst u_tile8] getBBox] yMin]) / 2}]
-set queue {}
-foreach inst [concat [instances_named $block {u_dispatch.ray_lane_q}] [instances_named $block {u_dispatch.ray_first_q}]] {
-  lappend queue [list $middle_x $inst]
+
+set sources {}
+set transform_east ""
+set vertex_west ""
+foreach k {0 1 2} {
+  set box [[$block findInst u_caches.u_xform_ram$k.u_macro] getBBox]
+  dict set sources [format {u_caches.g_xform_lane\[%d\].u_lane.g_side\[%%d\].} $k] [$box xMin]
+  if {$transform_east eq "" || [$box xMax] > $transform_east} {
+    set transform_east [$box xMax]
+  }
+  set box [[$block findInst u_caches.u_vert_ram$k.u_macro] getBBox]
+  dict set sources [format {u_caches.g_vert_lane\[%d\].u_lane.g_side\[%%d\].} $k] [$box xMax]
+  if {$vertex_west eq "" || [$box xMin] < $vertex_west} {
+    set vertex_west [$box xMin]
+  }
 }
-fix_near $queue [rows_near $block $middle_x $middle_x $band_y any 40]
-puts "anchors: ray lane, [llength $queue] registers between the SRAMs"
+dict set sources {u_dispatch.g_side\[%d\].} [expr {($transform_east + $vertex_west) / 2}]
+
+# the gates that serve only a register's D input, such as a lane copy's own multiplexer
+proc input_cone {inst} {
+  set input [$inst findITerm D]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return {}
+  }
+  return [exclusive_cone [list [$input getNet]] [list [$inst getName]]]
+}
+
+set copy_x {}
+foreach side {0 1} end [list $load_west $load_east] {
+  dict for {pattern source} $sources {
+    set prefix [format $pattern $side]
+    set x [expr {($source + $end) / 2}]
+    dict set copy_x $side $x
+    set queue {}
+    foreach inst [instances_named $block $prefix] {
+      if {[is_register $inst]} {
+        lappend queue [list $x $inst]
+        foreach gate [input_cone $inst] {
+          lappend queue [list $x $gate]
+        }
+      }
+    }
+    if {[llength $queue] == 0} {
+      error "anchors: no lane registers under $prefix"
+    }
+    fix_near $queue [rows_near $block $x $x $band_y any 40]
+    puts [format "anchors: %s %d cells at %.1f um" $prefix [llength $queue] \
+      [expr {double($x) / [$block getDbUnitsPerMicron]}]]
+  }
+}
+
+# candidate register
+# ray_q feeds both ray lane copies and is loaded from the candidate entries at the west edge,
+# so it is fixed halfway between the west edge and the east copy.
+set x [expr {([[$block getCoreArea] xMin] + [dict get $copy_x 1]) / 2}]
+set queue {}
+foreach inst [instances_named $block u_dispatch.ray_q] {
+  lappend queue [list $x $inst]
+}
+fix_near $queue [rows_near $block $x $x $band_y any 60]
+puts [format "anchors: ray_q, %d registers at %.1f um" [llength $queue] [expr {double($x) / [$block getDbUnitsPerMicron]}]]
+
+# gather chain
+# Link j collects the done ports of column pair j and the link to its east, so its
+# registers are fixed between the pair's two columns. Left free, a link can land a pair
+# away from its tiles and miss the period on the done ports.
+set link_x {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west [[$block findInst u_tile[expr {2 * $pair}]] getBBox]
+  set east [[$block findInst u_tile[expr {2 * $pair + 1}]] getBBox]
+  lappend link_x [expr {([$west xMin] + [$east xMax]) / 2}]
+}
+# Link 0 drives the commit unit, so synthesis names its data registers after its outputs.
+set links {}
+foreach inst [instances_named $block u_gather.gat_] {
+  dict lappend links 0 [list [lindex $link_x 0] $inst]
+}
+foreach inst [instances_named $block u_gather.link_] {
+  if {[regexp {link_valid_q\\\[(\d+)\\\]} [$inst getName] -> pair]} {
+    dict lappend links $pair [list [lindex $link_x $pair] $inst]
+  } elseif {[regexp {link_data_q\\\[(\d+)\\\]} [$inst getName] -> bit]} {
+    set pair [expr {$bit / 137}]
+    dict lappend links $pair [list [lindex $link_x $pair] $inst]
+  }
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  if {![dict exists $links $pair]} {
+    error "anchors: no registers of gather link $pair"
+  }
+  set x [lindex $link_x $pair]
+  fix_near [dict get $links $pair] [rows_near $block $x $x $band_y any 40]
+  puts "anchors: gather link $pair, [llength [dict get $links $pair]] registers between its columns"
+}
+
+# ready and valid ports
+# cand_ready, fill_ready and res_valid are each an AND of a state register with the reset
+# and the port enable, with about half the period left after their output delays. The
+# gates between the port and the registers, and the enable copies, are fixed where the
+# port's pins will be placed. The gates also serve the internal accept logic, which has the
+# whole period.
+proc fanin_gates {net depth} {
+  if {$depth == 0 || [llength [$net getBTerms]] > 0 && [string match *input* [[lindex [$net getBTerms] 0] getIoType]]} {
+    return {}
+  }
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[is_register $driver] || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    lappend gates $driver
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set gates [concat $gates [fanin_gates [$input getNet] [expr {$depth - 1}]]]
+      }
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set band_low [[[$block findInst u_tile0] getBBox] yMax]
+set band_high [[[$block findInst u_tile8] getBBox] yMin]
+set core_west [[$block getCoreArea] xMin]
+set fill_x [expr {([[[$block findInst u_tile3] getBBox] xMin] + [[[$block findInst u_tile4] getBBox] xMax]) / 2}]
+set ports [list \
+  cand_ready $core_west [expr {($band_low + 34 * $dbu + $band_high) / 2}] {u_regs.u_core.ctrl_port_q\[0\]} \
+  fill_ready $fill_x $band_low {u_regs.u_core.ctrl_port_q\[1\]} \
+  res_valid $core_west [expr {$band_low + 17 * $dbu}] {}]
+foreach {port x y enable} $ports {
+  set queue {}
+  foreach inst [fanin_gates [[$block findBTerm $port] getNet] 4] {
+    lappend queue [list $x $inst]
+  }
+  if {$enable ne ""} {
+    foreach inst [instances_named $block $enable] {
+      lappend queue [list $x $inst]
+    }
+  }
+  fix_near $queue [rows_near $block $x $x $y any 4]
+  puts "anchors: $port, [llength $queue] cells at its pins"
+}

@@ -9,13 +9,17 @@ export PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 # included, which the tile's Liberty cell lacks, so the tile is taken from its Liberty view alone.
 TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/mhv_top.json)
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/tile/%,$(TOP_SOURCES)))
-export SDC_FILE = $(TOP_FLOW_DIR)/mhv_top.func.sdc
+# The flow reads its own constraints, which leave scan_en free (see the file). The flow
+# unsets SDC_FILE before the clock tree hook, so the path is kept under a second name.
+export SDC_FILE = $(TOP_FLOW_DIR)/mhv_top.flow.sdc
+export TOP_FLOW_SDC = $(SDC_FILE)
 
 # hardened tile, one view per corner from its placed database
 TILE_VIEWS ?= $(PROJECT_DIR)/build/mhv_tile/views
 TILE_LEF ?= $(PROJECT_DIR)/build/mhv_tile/results/asap7/mhv_tile/base/mhv_tile.lef
-TILE_SLOW_LIB ?= $(TILE_VIEWS)/mhv_tile_SS.lib
-TILE_FAST_LIB ?= $(TILE_VIEWS)/mhv_tile_FF.lib
+export TILE_SLOW_LIB ?= $(TILE_VIEWS)/mhv_tile_SS.lib
+export TILE_FAST_LIB ?= $(TILE_VIEWS)/mhv_tile_FF.lib
+TILE_GDS ?= $(PROJECT_DIR)/build/mhv_tile/results/asap7/mhv_tile/base/6_final.gds
 
 # cache and reorder SRAMs from the platform, which ship a single view
 RAM_CELLS = fakeram7_64x256 fakeram_256x128 fakeregfile_64x64
@@ -48,6 +52,8 @@ export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channels.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/anchors.tcl
@@ -55,7 +61,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/anchors_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_reorder.tcl
 export PLACE_DENSITY = 0.45
 
 # The band is about 5% full, so inflating cells does not lower the congestion estimate. In two
@@ -66,3 +72,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # full repair of the lane buses, about ten minutes here, and the stock two passes took over
 # half an hour of global placement.
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 25
+
+# The stage reports time every path group at both corners, several minutes a stage at this
+# size. The run records take their figures from the sign-off command and own reports instead.
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The trunk and H-tree are placed by script and the tree builder adds only the local trees.
+# Timing is repaired once the SDC is read again on the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# final
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -46,11 +46,14 @@ set_io_pin_constraint -region [edge_region bottom [expr {$west_x + 12 * $dbu}] [
 
 # the top's own chains, each pin below the flop at its end of the chain
 # The chains are stitched by placement before the pins are placed, so their ends are known.
+# The scan_out net also reaches the last flop's functional loads, so its driver is used.
 foreach chain {32 33 34 35} {
   foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
     set x ""
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-      set x [lindex [$iterm getAvgXY] 1]
+      if {[string match scan_in* $port] || [$iterm isOutputSignal]} {
+        set x [lindex [$iterm getAvgXY] 1]
+      }
     }
     if {$x eq ""} {
       error "pins: $port reaches no flop"

@@ -1,25 +1,6 @@
-source [file join [file dirname [info script]] ../common/scan.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 set block [ord::get_db_block]
-
-# the clock port behind a flop, through clock gates and buffers
-proc clock_port {net} {
-  foreach bterm [$net getBTerms] {
-    return [$bterm getName]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach input {CLK A} {
-      set driver_input [[$iterm getInst] findITerm $input]
-      if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
-        return [clock_port [$driver_input getNet]]
-      }
-    }
-  }
-  return ""
-}
 
 # clock domains
 set core {}
@@ -42,13 +23,20 @@ foreach inst [scan_flops $block] {
 # three core chains, west, middle and east thirds of the band
 set core [lsort -integer -index 0 $core]
 set length [expr {int(ceil([llength $core] / 3.0))}]
+set chains {}
 foreach chain {32 33 34} part {0 1 2} {
   set members {}
   foreach entry [lrange $core [expr {$part * $length}] [expr {($part + 1) * $length - 1}]] {
     lappend members [lindex $entry 1]
   }
-  stitch_chain $block [column_order $members 8 0] "scan_in\[$chain\]" "scan_out\[$chain\]"
+  set order [serpentine $members]
+  stitch_chain $block $order "scan_in\[$chain\]" "scan_out\[$chain\]"
+  lappend chains [list $chain clk $order]
 }
 
 # one fabric chain
-stitch_chain $block [column_order $fabric 2 0] {scan_in[35]} {scan_out[35]}
+set order [serpentine $fabric]
+stitch_chain $block $order {scan_in[35]} {scan_out[35]}
+lappend chains [list 35 hclk $order]
+
+write_chains [file join $::env(RESULTS_DIR) scan_chains.txt] $chains "before the pins are placed"

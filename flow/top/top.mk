@@ -1,13 +1,15 @@
 # the platform sets DONT_USE_CELLS with '=', so the list goes on the command line
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow runs serially: under a parallel make it asks for 2_1_floorplan.sdc, which has no
+# rule of its own, before the floorplan step has written it.
+TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(CURDIR)/build/mhv_top \
-	NUM_CORES=4 \
+	NUM_CORES=6 \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*'
 
 TOP_RESULTS = build/mhv_top/results/asap7/mhv_top/base
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-figure
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -18,3 +20,36 @@ top-floorplan:
 # global placement, the last stage that CI runs
 top-place:
 	$(TOP_FLOW) 3_3_place_gp
+
+top-cts:
+	$(TOP_FLOW) cts
+
+# global route, where routability and timing are judged before detailed routing
+top-grt:
+	$(TOP_FLOW) grt
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
+
+# layout picture of a built stage, for the run records
+FIGURE_ODB ?= $(TOP_RESULTS)/3_place.odb
+FIGURE_PNG ?= runs/top_place_2.png
+FIGURE_DIR = build/figure
+PYTHON_EXE ?= python3
+FIGURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	$(CURDIR)/build/mhv_tile/results/asap7/mhv_tile/base/mhv_tile.lef
+
+top-figure:
+	mkdir -p $(FIGURE_DIR)
+	echo $(FIGURE_LEFS) > $(FIGURE_DIR)/lefs.txt
+	FIGURE_ODB=$(FIGURE_ODB) FIGURE_DEF=$(FIGURE_DIR)/top.def FIGURE_MARKS=$(FIGURE_DIR)/marks.txt \
+		openroad -no_init -no_splash -exit flow/top/figure.tcl
+	$(PYTHON_EXE) flow/top/figure.py $(FIGURE_DIR)/top.def $(FIGURE_DIR)/marks.txt $(FIGURE_DIR)/lefs.txt $(FIGURE_PNG)

@@ -1,4 +1,6 @@
-module mhv_caches (
+module mhv_caches #(
+  parameter int SIDES = 1
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_sync_n,
@@ -22,8 +24,8 @@ module mhv_caches (
   input  logic [31:0]      extra_tmax,
   input  logic [31:0]      extra_tag_low,
   input  logic [7:0]       extra_tag_high,
-  output logic [2:0][63:0] lane_xform,
-  output logic [2:0][63:0] lane_vert
+  output logic [SIDES-1:0][2:0][63:0] lane_xform,
+  output logic [SIDES-1:0][2:0][63:0] lane_vert
 );
 
   logic [6:0]        stage_valid_q;
@@ -57,6 +59,8 @@ module mhv_caches (
   logic [1:0][6:0]   fill_entry_index;
   logic [2:0][31:0]  extra_a;
   logic [2:0][31:0]  extra_b;
+  logic [2:0][SIDES-1:0][63:0] xform_lanes;
+  logic [2:0][SIDES-1:0][63:0] vert_lanes;
 
   // read stages
   // stage k holds the candidate dispatched k slots ago, with the indices its reads need
@@ -223,12 +227,12 @@ module mhv_caches (
 
   // transform lanes
   for (genvar k = 0; k < 3; k++) begin : g_xform_lane
-    mhv_lane_xform u_lane (
+    mhv_lane_xform #(.SIDES(SIDES)) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
       .read      (xform_enable_q[k] & ~xform_write_q[k]),
       .read_data (xform_read_data[k]),
-      .lane      (lane_xform[k])
+      .lane      (xform_lanes[k])
     );
   end
 
@@ -238,7 +242,7 @@ module mhv_caches (
   assign extra_b = {32'b0, 32'b0, extra_tag_low};
 
   for (genvar k = 0; k < 3; k++) begin : g_vert_lane
-    mhv_lane_vert u_lane (
+    mhv_lane_vert #(.SIDES(SIDES)) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
       .read      (vert_enable_q[k] & ~vert_write_q[k]),
@@ -246,8 +250,16 @@ module mhv_caches (
       .read_data (vert_read_data[k][95:0]),
       .extra_a   (extra_a[k]),
       .extra_b   (extra_b[k]),
-      .lane      (lane_vert[k])
+      .lane      (vert_lanes[k])
     );
+  end
+
+  // lanes by half of the band
+  for (genvar s = 0; s < SIDES; s++) begin : g_lane_side
+    for (genvar k = 0; k < 3; k++) begin : g_lane
+      assign lane_xform[s][k] = xform_lanes[k][s];
+      assign lane_vert[s][k] = vert_lanes[k][s];
+    end
   end
 
 endmodule

@@ -1,4 +1,6 @@
-module mhv_dispatch (
+module mhv_dispatch #(
+  parameter int SIDES = 1
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -12,8 +14,8 @@ module mhv_dispatch (
   output logic [31:0]       extra_tmax,
   output logic [31:0]       extra_tag_low,
   output logic [7:0]        extra_tag_high,
-  input  logic [2:0][63:0]  lane_xform,
-  input  logic [2:0][63:0]  lane_vert,
+  input  logic [SIDES-1:0][2:0][63:0] lane_xform,
+  input  logic [SIDES-1:0][2:0][63:0] lane_vert,
   output logic [15:0]       load_valid,
   output logic [15:0]       load_first,
   output logic [15:0][63:0] load_data
@@ -24,15 +26,16 @@ module mhv_dispatch (
   logic [4:0][31:0] tmax_q;
   logic [4:0][39:0] tag_q;
   logic [7:0]       tag_high_q;
-  logic [63:0]      ray_lane_q;
-  logic             ray_first_q;
   logic [15:0]      start_q;
-  logic             lane_shift_q;
 
   logic             slot_end;
   logic             slot_clk;
   logic [3:0]       slot_tile;
-  logic [6:0][63:0] lanes;
+  logic [1:0]       phase_after;
+
+  logic [SIDES-1:0][6:0][63:0] lanes;
+  logic [SIDES-1:0]            lane_shift;
+  logic [SIDES-1:0]            ray_first;
 
   // slot counter
   // the low two bits are the phase within the 4-cycle slot, the high four the tile of the slot
@@ -69,39 +72,58 @@ module mhv_dispatch (
   assign extra_tag_low = tag_q[4][31:0];
   assign extra_tag_high = tag_high_q;
 
-  // ray lane
-  always_ff @(posedge clk) begin
-    case (slot_phase)
-      2'd0: ray_lane_q <= ray_q[255:192];
-      2'd1: ray_lane_q <= ray_q[63:0];
-      2'd2: ray_lane_q <= ray_q[127:64];
-      default: ray_lane_q <= ray_q[191:128];
-    endcase
-    ray_first_q <= slot_phase == 2'd0;
+  // ray lane and lane strobes, one copy for each half of the band
+  // phase_q is a one-hot copy of slot_phase, loaded with the phase after the current one, so that the
+  // lane multiplexer needs no decode from the slot counter; keep stops synthesis from merging the copies
+  assign phase_after = slot_phase + 2'd1;
+
+  for (genvar s = 0; s < SIDES; s++) begin : g_side
+    logic [3:0]  phase_q;
+    logic        lane_shift_q;
+    logic [63:0] ray_lane_q;
+    logic        ray_first_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase_q <= 4'b0001;
+        lane_shift_q <= 1'b0;
+      end else begin
+        phase_q <= 4'b0001 << phase_after;
+        lane_shift_q <= slot_end;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      ray_lane_q <= ({64{phase_q[0]}} & ray_q[255:192]) | ({64{phase_q[1]}} & ray_q[63:0])
+                  | ({64{phase_q[2]}} & ray_q[127:64]) | ({64{phase_q[3]}} & ray_q[191:128]);
+      ray_first_q <= phase_q[0];
+    end
+
+    assign lanes[s] = {lane_vert[s], lane_xform[s], ray_lane_q};
+    assign lane_shift[s] = lane_shift_q;
+    assign ray_first[s] = ray_first_q;
   end
 
   // lane select strobes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_q <= 16'b0;
-      lane_shift_q <= 1'b0;
     end else begin
       start_q <= dispatch ? (16'b1 << slot_tile) : 16'b0;
-      lane_shift_q <= slot_end;
     end
   end
 
-  // load muxes
-  assign lanes = {lane_vert, lane_xform, ray_lane_q};
-
+  // load muxes, columns 0 to 3 on the west copies and 4 to 7 on the east ones
   for (genvar t = 0; t < 16; t++) begin : g_tile
+    localparam int SIDE = (SIDES > 1 && t % 8 >= 4) ? 1 : 0;
+
     mhv_load_mux u_load_mux (
       .clk        (clk),
       .rst_n      (rst_n),
-      .lane_shift (lane_shift_q),
+      .lane_shift (lane_shift[SIDE]),
       .lane_start (start_q[t]),
-      .ray_first  (ray_first_q),
-      .lane_data  (lanes),
+      .ray_first  (ray_first[SIDE]),
+      .lane_data  (lanes[SIDE]),
       .load_valid (load_valid[t]),
       .load_first (load_first[t]),
       .load_data  (load_data[t])

@@ -1,15 +1,17 @@
-module mhv_lane_xform (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         read,
-  input  logic [255:0] read_data,
-  output logic [63:0]  lane
+module mhv_lane_xform #(
+  parameter int SIDES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   read,
+  input  logic [255:0]           read_data,
+  output logic [SIDES-1:0][63:0] lane
 );
 
-  logic         load_q;
-  logic [255:0] capture_q;
+  logic          load_q;
+  logic [255:64] capture_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_q <= 1'b0;
     end else begin
@@ -21,13 +23,32 @@ module mhv_lane_xform (
   // the top quarter follows the macro every cycle, since it is needed only in the cycle after a load
   always_ff @(posedge clk) begin
     if (load_q) begin
-      capture_q[191:0] <= read_data[191:0];
+      capture_q[191:64] <= read_data[191:64];
     end else begin
-      capture_q[191:0] <= capture_q[255:64];
+      capture_q[191:64] <= capture_q[255:128];
     end
     capture_q[255:192] <= read_data[255:192];
   end
 
-  assign lane = capture_q[63:0];
+  // lane register, one copy for each half of the band so that no copy drives the whole
+  // band, each with its own copy of load_q; keep stops synthesis from merging the copies
+  for (genvar s = 0; s < SIDES; s++) begin : g_side
+    logic        side_load_q;
+    logic [63:0] lane_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        side_load_q <= 1'b0;
+      end else begin
+        side_load_q <= read;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      lane_q <= side_load_q ? read_data[63:0] : capture_q[127:64];
+    end
+
+    assign lane[s] = lane_q;
+  end
 
 endmodule

@@ -53,6 +53,7 @@ module mhv_regs_core (
   logic        result_hit_q;
 
   logic [1:0]  ctrl_q;
+  logic [1:0]  ctrl_port_q;
   logic [2:0]  err_q;
   logic [2:0]  err_clear;
   logic [2:0]  err_kept;
@@ -114,7 +115,10 @@ module mhv_regs_core (
   end
 
   // control
-  always_ff @(posedge clk) begin
+  // The enables of cand_ready and fill_ready come from a copy of their own, which is placed at those
+  // ports, because their output budgets leave about half the period. keep stops synthesis from
+  // merging the copy with ctrl_q.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_q <= 2'b11;
     end else if (write & (req_addr == WORD_CTRL)) begin
@@ -122,8 +126,16 @@ module mhv_regs_core (
     end
   end
 
-  assign ctrl_cand_en = ctrl_q[0];
-  assign ctrl_fill_en = ctrl_q[1];
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_port_q <= 2'b11;
+    end else if (write & (req_addr == WORD_CTRL)) begin
+      ctrl_port_q <= req_wdata[1:0];
+    end
+  end
+
+  assign ctrl_cand_en = ctrl_port_q[0];
+  assign ctrl_fill_en = ctrl_port_q[1];
 
   // error flags, cleared by the write before the events of the same cycle are set
   assign err_clear = (write & (req_addr == WORD_ERR)) ? req_wdata[2:0] : 3'd0;

@@ -35,7 +35,7 @@ module mhv_top (
 
   logic                core_sync_n;
   logic [4:0]          stretch_q;
-  logic                core_rst_n_q;
+  logic [5:0]          core_rst_n_q;
   logic [7:0]          tile_rst_n_q;
   logic                fabric_rst_n;
 
@@ -76,8 +76,8 @@ module mhv_top (
   logic [31:0]         extra_tmax;
   logic [31:0]         extra_tag_low;
   logic [7:0]          extra_tag_high;
-  logic [2:0][63:0]    lane_xform;
-  logic [2:0][63:0]    lane_vert;
+  logic [1:0][2:0][63:0] lane_xform;
+  logic [1:0][2:0][63:0] lane_vert;
 
   logic [15:0]         load_valid;
   logic [15:0]         load_first;
@@ -111,15 +111,19 @@ module mhv_top (
     end
   end
 
-  always_ff @(posedge clk) begin
-    core_rst_n_q <= core_sync_n & stretch_q[4];
+  // one copy of the stretched reset for each unit, so that no copy drives the whole band: cand_in,
+  // dispatch, caches, gather, commit and regs in that order; keep stops synthesis from merging them
+  for (genvar u = 0; u < 6; u++) begin : g_unit_reset
+    (* keep *) always_ff @(posedge clk) begin
+      core_rst_n_q[u] <= core_sync_n & stretch_q[4];
+    end
   end
 
   // a register per tile column keeps the reset a timed path across the band, so the tiles enter and leave
   // reset one cycle after the top's own logic; keep stops synthesis from merging the eight copies into one
   for (genvar c = 0; c < 8; c++) begin : g_column
     (* keep *) always_ff @(posedge clk) begin
-      tile_rst_n_q[c] <= core_rst_n_q;
+      tile_rst_n_q[c] <= core_rst_n_q[1];
     end
   end
 
@@ -133,7 +137,7 @@ module mhv_top (
   // candidate port and dispatch
   mhv_cand_in u_cand_in (
     .clk              (clk),
-    .rst_n            (core_rst_n_q),
+    .rst_n            (core_rst_n_q[0]),
     .rst_sync_n       (core_sync_n),
     .scan_en          (scan_en),
     .ctrl_cand_en     (ctrl_cand_en),
@@ -164,9 +168,10 @@ module mhv_top (
     .cand_entry_tri   (cand_entry_tri)
   );
 
-  mhv_dispatch u_dispatch (
+  // the lanes are registered twice, once for each half of the band (columns 0 to 3 and 4 to 7)
+  mhv_dispatch #(.SIDES(2)) u_dispatch (
     .clk            (clk),
-    .rst_n          (core_rst_n_q),
+    .rst_n          (core_rst_n_q[1]),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_ray       (head_ray),
@@ -186,9 +191,9 @@ module mhv_top (
   );
 
   // keyframe caches and fill port
-  mhv_caches u_caches (
+  mhv_caches #(.SIDES(2)) u_caches (
     .clk              (clk),
-    .rst_n            (core_rst_n_q),
+    .rst_n            (core_rst_n_q[2]),
     .rst_sync_n       (core_sync_n),
     .scan_en          (scan_en),
     .ctrl_fill_en     (ctrl_fill_en),
@@ -490,7 +495,7 @@ module mhv_top (
   // results
   mhv_gather u_gather (
     .clk        (clk),
-    .rst_n      (core_rst_n_q),
+    .rst_n      (core_rst_n_q[3]),
     .done_valid (done_valid),
     .done_hit   (done_hit),
     .done_t     (done_t),
@@ -507,7 +512,7 @@ module mhv_top (
 
   mhv_commit u_commit (
     .clk              (clk),
-    .rst_n            (core_rst_n_q),
+    .rst_n            (core_rst_n_q[4]),
     .rst_sync_n       (core_sync_n),
     .judge_valid      (judge_valid),
     .judge_slot       (judge_slot),
@@ -534,7 +539,7 @@ module mhv_top (
   // registers
   mhv_regs u_regs (
     .clk             (clk),
-    .rst_n           (core_rst_n_q),
+    .rst_n           (core_rst_n_q[5]),
     .hclk            (hclk),
     .hrst_n          (fabric_rst_n),
     .hsel            (hsel),

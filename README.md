@@ -7,52 +7,79 @@ with a division-free edge-function test, keeps the closest hit of each ray, and 
 Sixteen hardened tiles (`mhv_tile`) do the arithmetic, and the top (`mhv_top`) holds dispatch, the keyframe caches
 in six SRAMs, the reorder window in two register files, and the AHB-Lite registers.
 
-**Status: not signed off.** The design is at full size at both levels and placed. No level has a clock tree,
-routing or a whole sign-off run yet. The figures below come from the runs named in each row, made on the content of the commit that adds `flow/top`
-(the first commit with a `README.md`).
+![Top after placement](runs/top_place_2.png)
+
+The top after placement: sixteen tiles in two rows (the north row mirrored), and the band between them with the
+register files at the west end and the six cache SRAMs at the middle. The red cells are the lane registers that
+are copied for each half of the band.
+
+**Status: not signed off.** Both levels are at full size. The tile is routed, streamed to GDS and has had a whole
+`signoff` run, which fails three checks by small margins. The top is placed and has its clock tree, and its
+routing is not finished. The RTL is not frozen. Each figure below names the run that made it. The runs were made
+on the content of commits `fb0660f` (tile) and `2c7609c` (top).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 1,176 ps, slack >= 0 | tile -54.9 ps after global placement (within the 5% allowed at placement) | runs/tile_place_1.rst |
-| Core clock at SS, top | 1,176 ps, slack >= 0 | -473.6 ps after global placement on a scan-out path, functional paths about -61 ps | runs/top_place_1.rst |
-| Fabric clock | 2,500 ps | +834 ps after global placement | runs/top_place_1.rst |
-| Hold at SS and FF | >= 0 | not measured (no clock tree) | |
-| Insertion delay, pin to any flop | <= 595 ps | not measured (no clock tree) | |
-| Skew across the block | <= 100 ps | not measured (no clock tree) | |
+| Tile setup at SS | slack >= 0 | -0.003 ps, one endpoint of 7,664 (routed, extracted) | tile `signoff run`, `build/s-tile-full` |
+| Tile hold at SS, TT, FF | slack >= 0 | +23.3, +13.0, +4.1 ps | tile `signoff run` |
+| Tile clock | insertion <= 140 ps, skew <= 40 ps | 139.9 ps mean arrival at SS, 22.9 ps skew | tile `signoff run` |
+| Tile clock-pin slew at TT | <= 60 ps | 69.4 ps, 43 of 3,800 pins over | tile `signoff run` |
+| Tile signal slew at SS | <= 320 ps | 165 pins over, worst 385.9 ps on scan-enable pins | tile `signoff run` |
+| Tile DRC, LVS, routing | clean | 0 router and deck violations, LVS pass | tile `signoff run` |
+| Tile static IR drop | <= 0.5% | 0.35% (2.2 mV) | tile `signoff run` |
+| Tile power, workload activity | reported | 7.21 mW at TT | tile `signoff run` |
+| Tile utilization and aspect | 54%, 1.5:1 | 49.9% routed, 1.500 (121.608 x 81.810 um die) | tile `signoff run` |
+| Tile slack after placement | >= -59 ps | -14.6 ps | runs/tile_route_1.rst |
+| Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
+| Top insertion, pin to any flop | <= 595 ps | 760 to 790 ps at SS after the clock tree (estimate, no routing) | top clock tree build, not yet recorded |
+| Top setup after the clock tree, SS | slack >= 0 | -102.3 ps (estimate) | top clock tree build, not yet recorded |
+| Skew across the block, flat | <= 100 ps | not measured (top not routed) | |
+| Top static IR drop | <= 1.5% | not measured | |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
 | Tile interval | 64 cycles | 64 cycles | tile bench, `test=interval` |
-| Tile utilization and aspect | 54%, 1.5:1 | 50.1% after global placement, 1.500 | runs/tile_place_1.rst |
 | Channels between tiles | <= 12 um | 10.0 um | `make check-channels` on the placed top |
-| SLVT share | <= 32% per level | 0% tile, 0% top (placed) | `make check-vt-tile check-vt-top` |
-| Static IR drop | 0.5% tile, 1.5% top | not measured | |
-| Sliced register bits within one row | >= 95% on the routed tile | 100% after global placement | `make tile-slice-figure` |
-| Tile cells | planned 25,000 | 33,009 after synthesis | runs/tile_place_1.rst |
-| Top cells, own logic | planned 13,000 | 24,421 after synthesis | runs/top_place_1.rst |
-| Tile routability | no overflow | 36,000 overflow at 10 router iterations | runs/tile_place_1.rst |
+| SLVT share | <= 32% per level | 0% of 34,613 routed tile cells, 0% of 42,161 placed top cells | `make check-vt-tile check-vt-top` on `6_final` (tile) and `3_place` (top) |
+| Sliced register bits within one row | >= 95% on the routed tile | 100% (2,304 of 2,304) | `make tile-slice-figure` on the tile's `6_final` |
+| Tile cells | planned 25,000 | 33,194 after synthesis, 34,580 placed | tile `signoff run` |
+| Top cells, own logic | planned 13,000 (bar 26,000) | 24,421 at the first synthesis, 25,716 with the copied lane registers | runs/top_place_1.rst, top_place_2 build 3 |
+| Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | tile `signoff run` |
+| Top mutants | 85% | 25 of 30 (83%), control 17 of 20 | `make ci` (listed in `signoff/pending`) |
+| Top coverage | 90% | 98.9% lines, 98.0% branches | `make ci` |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and design review table (`doc/`), with every review finding tied to a test or run.
+- Specification, interface, integration notes and design review table (`doc/`), with every review finding and the
+  four cases of the second review tied to a test or run.
 - Bit-exact reference model and the schedule generator with its checks (`model/`), ROM generated from the schedule.
-- RTL of both levels at full size. Both benches pass every run under `signoff` (tile 6 runs, top 9 runs).
-- Tile mutants 30 of 30 and 20 of 20, tile coverage 100% of lines and branches; top coverage 98.9% of lines and
-  98.0% of branches.
-- Constraints of both levels in func and shift. The placed tile passes `signoff run --early`.
-- Tile flow through global placement with scan swap and stitch (two chains of 1,900 flops), slice placement, pins
-  and power grid; top flow through global placement with the tiles, SRAMs, pins and grid placed by script.
-- Own checks: scan shift through every chain, four-state reset, SLVT share, channels, floorplan.
+- RTL of both levels at full size. Both benches pass every run under `signoff` (tile 6 runs, top 10 runs,
+  including the tile corner cases sent to every tile).
+- Constraints of both levels in func and shift, with a flow SDC that leaves the scan enable free.
+- The tile: grouped scratch reads (routable, runs/tile_route_1.rst), scan swap and two chains, slice placement,
+  clock tree, routing on M1 to M5, fill and GDS, and timing views at SS, TT and FF written one corner a session.
+- The top through placement within 5% of the period, with scan chains that start and end at their port pairs, and
+  its clock tree (trunk and H-tree) built.
+- Own checks with self-tests: scan shift through every chain, four-state reset, SLVT share, channels, floorplan,
+  flat timing and clock tree (the last two are not yet run on the design).
+- CI (`make ci`) took about 28 minutes in a trial from a clean copy on this machine.
 
 Open:
 
-- The tile does not route as placed: the scratch column overflows global routing (runs/tile_place_1.rst).
-- The top's placed slack is outside the 5% allowed at placement: the scan order ends a chain far from its port
-  (-473.6 ps), and the lane paths into the east tiles miss by about 61 ps (runs/top_place_1.rst).
-- Top mutants: 24 of 30 caught against a bar of 26 (listed in `signoff/pending`).
-- Clock trees, routing, GDS, hand-off views and a whole `signoff` run at each level are not done.
+- Tile sign-off misses, listed in `signoff/pending`: setup -0.003 ps on one path, clock-pin slew at TT
+  on 43 pins, and slew on the scan-enable net (165 pins at SS). A scripted ECO on the routed tile is the next step.
+- The tile's routed utilization is 49.9% against the 54% target: the outline was derived before the grouped reads
+  cut the cell area.
+- The top's routing, GDS and whole `signoff` run, and the flat timing and clock checks on the routed macro.
+- The top's insertion delay (760 to 790 ps after the tree) is over the 595 ps limit: the trunk and H-tree from the
+  southwest corner are too long for the budget of the specification.
+- Top mutants 25 of 30 against a bar of 26. The survivors lie in logic that the generated schedule never reaches,
+  as `signoff/pending` lists. The read network has selects for 249 of its 384 port and word pairs that the ROM
+  never reads, which no test can reach. Generating the read selects from the schedule is the open RTL change
+  before freeze.
+- RTL freeze is not declared.
 - A schedule for three FMA pipelines is not generated. The RTL takes N_FMA = 3, but the ROM supports only 2, which
   is the planned and built configuration.
 
@@ -63,13 +90,14 @@ OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog and Python 3. The test c
 
     make ci
 
-It checks the lock, runs the model tests and the own checks' self-test, runs `signoff` on both levels for design,
-bench and mutants, takes the tile through global placement, and runs `signoff --early` on the placed tile and on
-the top's synthesized netlist. `make tile-place` and `make top-place` build the placed databases under `build/`.
+It runs the model tests, the own checks' self-tests and the four-state runs, `signoff` on both levels for design,
+bench, coverage and mutants, the tile through global placement with the floorplan check and `signoff --early`, and
+`signoff --early` on the top's synthesized netlist. `make signoff` builds both levels to GDS and runs `signoff` and
+every own check.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `model/` | reference model, schedule generator, vector writer |
 | `rtl/` | tile, top and common RTL (`rtl/tile/mhv_tile_rom.sv` and two more are generated) |
 | `sim/macros/` | behavioural models of the SRAM macros |

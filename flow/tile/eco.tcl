@@ -48,15 +48,19 @@ log_cmd repair_timing -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -hold_margin $
   -verbose
 
 # Cells that kept their master and place are locked, so that legalization moves only the new
-# and resized ones and leaves the routing of the rest valid.
+# and resized ones.
 set locked {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name]
-      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
   }
 }
 detailed_placement
@@ -75,7 +79,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new, resized or unfixed, $destroyed wires removed"
+puts "eco: $changed cells new or resized, $destroyed wires removed"
 
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -congestion_iterations 30 -verbose \

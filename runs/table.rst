@@ -10,4 +10,5 @@ Run              Level Stage reached   WNS      TNS       Hold WNS  Overflow   D
 tile_place_1     tile  global place    -54.9    -773      +14.4     185,244    --     4,770 um2  tile_place_1.rst
 top_place_1      top   global place    -473.6   --        -5        --         --     --         top_place_1.rst
 top_place_2      top   placement       -53.6    -54       +0.2      --         --     6,105 um2  top_place_2.rst
+top_route_1      top   global route    -102.3   -531      +8.0      138,100    --     6,675 um2  top_route_1.rst
 ================ ===== =============== ======== ========= ========= ========== ====== ========== =====================

@@ -1,17 +1,19 @@
 Top placement, second run
 =========================
 
-Run ``top_place_2``: ``make top-place`` followed by the resize and detailed placement steps of the flow (the flow's
-``place`` target), with 6 threads, in three builds. The tile was read from its views of the placed tile
-(``3_3_place_gp``, no clock tree) for synthesis and global placement, and from its clock-tree views (``4_cts``) for
-the detailed placement of builds 2 and 3 and for every figure below. All figures are at SS with placement
-parasitics and ideal clocks, from the functional constraints (``flow/top/mhv_top.func.sdc``), in an OpenROAD session
-of their own on ``3_place.odb``.
+Run ``top_place_2``: the flow's ``place`` target (``make top-place`` and the resize and detailed placement
+steps after it), with the settings of ``flow/top/top.mk`` and 6 threads, in three builds, and the flow's placement
+repair step (``3_6_place_repair_timing``) on build 3. The tile was read from its views of the placed tile
+(``3_3_place_gp``, no clock tree) up to the global placement of builds 1 and 2, and from its clock-tree views
+(``4_cts``) after that, for all of build 3 and for every figure below. All figures are at SS with placement
+parasitics and ideal clocks, from the functional constraints (``flow/top/mhv_top.func.sdc``), in an OpenROAD
+session of their own.
 
 ====== ============================================================================================================
 Build  Content
 ====== ============================================================================================================
-1      the new scan order alone, with the RTL of ``top_place_1``
+1      the serpentine order and the pin fix, stitched before the last global placement only, with the RTL of
+       ``top_place_1``
 2      lane registers, ray lane strobes and the ready enables copied, lane copies fixed at the quarter points
 3      build 2 with one reset copy for each unit, the lane multiplexers, ``ray_q``, the gather links and the ready
        and valid gates fixed as well

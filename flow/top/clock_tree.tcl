@@ -69,7 +69,7 @@ proc tree_buffer {block master name input x y} {
 }
 
 # a run of buffers from the net at one point to another, about every 150 um, the last at the end
-# At SS a BUFx16f stage of 150 um on double-width M6 costs about 55 ps, against 45 ps for 90 um.
+# At SS a BUFx16f stage of 150 um costs about 60 ps, against 45 ps for a BUFx12f stage of 90 um.
 proc tree_run {block master name input from_x from_y to_x to_y} {
   set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set steps [expr {max(1, int(ceil(double($distance) / (150.0 * [$block getDbUnitsPerMicron]))))}]

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # register clock pins of the local trees, by column
 set column_registers {}

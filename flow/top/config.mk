@@ -14,7 +14,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/tile/%,$(TOP
 export SDC_FILE = $(TOP_FLOW_DIR)/mhv_top.flow.sdc
 export TOP_FLOW_SDC = $(SDC_FILE)
 
-# hardened tile, one view per corner from its placed database
+# hardened tile, one view per corner from its latest built stage, and its GDS for the final merge
 TILE_VIEWS ?= $(PROJECT_DIR)/build/mhv_tile/views
 TILE_LEF ?= $(PROJECT_DIR)/build/mhv_tile/results/asap7/mhv_tile/base/mhv_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_VIEWS)/mhv_tile_SS.lib
@@ -52,7 +52,6 @@ export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channels.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M6
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # placement
@@ -84,6 +83,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_pre.tcl
 
 # final
 export ADDITIONAL_GDS = $(TILE_GDS)

@@ -14,9 +14,9 @@ register files at the west end and the six cache SRAMs at the middle. The red ce
 are copied for each half of the band.
 
 **Status: not signed off.** Both levels are at full size. The tile is routed, streamed to GDS and has had a whole
-`signoff` run, which fails three checks by small margins. The top is placed and has its clock tree, and its
-routing is not finished. The RTL is not frozen. Each figure below names the run that made it. The runs were made
-on the content of commits `fb0660f` (tile) and `2c7609c` (top).
+`signoff` run, which fails three checks by small margins. The top is placed and has its clock tree, and it
+does not yet route. The RTL is not frozen. Each figure below names the run that made it. The runs were made
+on the content of commits `fb0660f` (tile) and `dd78a84` (top).
 
 ## Targets and results
 
@@ -33,8 +33,9 @@ on the content of commits `fb0660f` (tile) and `2c7609c` (top).
 | Tile utilization and aspect | 54%, 1.5:1 | 49.9% routed, 1.500 (121.608 x 81.810 um die) | tile `signoff run` |
 | Tile slack after placement | >= -59 ps | -14.6 ps | runs/tile_route_1.rst |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
-| Top insertion, pin to any flop | <= 595 ps | 760 to 790 ps at SS after the clock tree (estimate, no routing) | top clock tree build, not yet recorded |
-| Top setup after the clock tree, SS | slack >= 0 | -102.3 ps (estimate) | top clock tree build, not yet recorded |
+| Top insertion, pin to any flop | <= 595 ps | 762 to 789 ps at SS after the clock tree (placement parasitics) | runs/top_route_1.rst |
+| Top setup after the clock tree, SS | slack >= 0 | -102.3 ps, hold +8.0 ps (placement parasitics) | runs/top_route_1.rst |
+| Top routability | no overflow | 138,100 overflow in global routing, around the SRAM group | runs/top_route_1.rst |
 | Skew across the block, flat | <= 100 ps | not measured (top not routed) | |
 | Top static IR drop | <= 1.5% | not measured | |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
@@ -72,8 +73,10 @@ Open:
   on 43 pins, and slew on the scan-enable net (165 pins at SS). A scripted ECO on the routed tile is the next step.
 - The tile's routed utilization is 49.9% against the 54% target: the outline was derived before the grouped reads
   cut the cell area.
-- The top's routing, GDS and whole `signoff` run, and the flat timing and clock checks on the routed macro.
-- The top's insertion delay (760 to 790 ps after the tree) is over the 595 ps limit: the trunk and H-tree from the
+- The top does not route: global routing overflows around the SRAM group, where the SRAMs and tiles leave only M6
+  to cross the band and the lane copies double the wires that cross it (runs/top_route_1.rst). Its detailed
+  routing, GDS and whole `signoff` run, and the flat timing and clock checks on the routed macro, are not done.
+- The top's insertion delay (762 to 789 ps after the tree) is over the 595 ps limit: the trunk and H-tree from the
   southwest corner are too long for the budget of the specification.
 - Top mutants 25 of 30 against a bar of 26. The survivors lie in logic that the generated schedule never reaches,
   as `signoff/pending` lists. The read network has selects for 249 of its 384 port and word pairs that the ROM

@@ -64,15 +64,27 @@ export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+export TILE_CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+export TILE_CLOCK_LEAF_SINKS = 30
+
+# repair after the tree and at global route
+# Hold fell by 6 ps from global route to the routed tile, and a second routing of one
+# placement moved setup by 12 ps. The estimate also under-read the slew of the scan enable
+# tree. Repair therefore keeps margins on all three.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+
+# Timing repair at global route took a buffer out of the scan enable tree (RSZ-0059), which
+# left one BUFx6f driving 81 scan enable pins, 46 of them over the slew limit.
+export SKIP_BUFFER_REMOVAL = 1
 
 # routed ECO, before the final report
-# The flow repairs the scan enable tree at global route only with estimated wires, and the
-# routed tile left it and a few clock leaves over their slew limits. The ECO repairs them on
-# the routed and extracted database and routes only the nets it changed (eco.tcl).
+# eco.tcl measures the routed and extracted tile and repairs it only if slew, capacitance,
+# setup, hold or a clock edge misses. A repair routes the tile again from its guides.
 export PRE_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/eco.tcl
 export TILE_ECO_FILL_CELLS = $(FILL_CELLS)
 export TILE_ECO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
-export TILE_ECO_CLOCK_SLEW = 62
+export TILE_ECO_CLOCK_SLEW = 68
 export TILE_ECO_SETUP_MARGIN = 2
 export TILE_ECO_HOLD_MARGIN = 5

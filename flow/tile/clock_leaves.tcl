@@ -1,0 +1,75 @@
+# Clock buffers (clkbuf_*) whose sinks see an edge slower than the threshold (ps, worst
+# loaded corner).
+proc slow_clock_buffers {threshold} {
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set worst 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$worst > $threshold} {
+      lappend slow $inst
+    }
+  }
+  return $slow
+}
+
+# Leaf buffers of the tree builder (clkbuf_leaf_*) with more than max_sinks flops get a twin
+# on the same input net, and each takes the half of the flops on its side of the longer
+# extent. The depth of the tree stays the same. Returns how many leaves were split.
+proc split_large_clock_leaves {master_name max_sinks} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] <= $max_sinks} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+
+    set groups [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+    set twin [odb::dbInst_create $block $master [$inst getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    $inst swapMaster $master
+    foreach buffer [list $inst $twin] group $groups {
+      set x 0
+      set y 0
+      foreach sink $group {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    foreach sink [lindex $groups 1] {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr split
+  }
+  return $split
+}

@@ -13,24 +13,25 @@ The top after placement: sixteen tiles in two rows (the north row mirrored), and
 register files at the west end and the six cache SRAMs at the middle. The red cells are the lane registers that
 are copied for each half of the band.
 
-**Status: not signed off.** Both levels are at full size. The tile is routed, streamed to GDS and has had a whole
-`signoff` run, which fails three checks by small margins. The top is placed and has its clock tree, and it
-does not yet route. The RTL is not frozen. Each figure below names the run that made it. The runs were made
-on the content of commits `fb0660f` (tile) and `dd78a84` (top).
+**Status: not signed off.** Both levels are at full size. The tile is routed and streamed to GDS. A whole `signoff`
+run on its first routing missed three checks by small margins, and the rebuilt tile passes those
+three. The top is placed and has its clock tree, and it does not yet route. The RTL is not frozen. Each figure below names the run that made it. The first routed tile
+(`build/s-tile-full`) was built from commit `fb0660f`, the rebuilt tile (`build/s-tile-r2`) from the commit that
+adds its clock leaf buffers, and the top from `dd78a84`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS | slack >= 0 | -0.003 ps, one endpoint of 7,664 (routed, extracted) | tile `signoff run`, `build/s-tile-full` |
-| Tile hold at SS, TT, FF | slack >= 0 | +23.3, +13.0, +4.1 ps | tile `signoff run` |
-| Tile clock | insertion <= 140 ps, skew <= 40 ps | 139.9 ps mean arrival at SS, 22.9 ps skew | tile `signoff run` |
-| Tile clock-pin slew at TT | <= 60 ps | 69.4 ps, 43 of 3,800 pins over | tile `signoff run` |
-| Tile signal slew at SS | <= 320 ps | 165 pins over, worst 385.9 ps on scan-enable pins | tile `signoff run` |
-| Tile DRC, LVS, routing | clean | 0 router and deck violations, LVS pass | tile `signoff run` |
-| Tile static IR drop | <= 0.5% | 0.35% (2.2 mV) | tile `signoff run` |
-| Tile power, workload activity | reported | 7.21 mW at TT | tile `signoff run` |
-| Tile utilization and aspect | 54%, 1.5:1 | 49.9% routed, 1.500 (121.608 x 81.810 um die) | tile `signoff run` |
+| Tile setup at SS | slack >= 0 | +1.2 ps (routed, extracted) | `signoff run --only slack,clocks,electrical` on the rebuilt tile, `build/s-tile-r2` |
+| Tile hold at SS, TT, FF | slack >= 0 | +20.9, +13.4, +5.2 ps | `build/s-tile-r2` |
+| Tile clock | insertion <= 140 ps, skew <= 40 ps | 144.2 ps mean arrival at SS (over the 140 ps budget), 29.1 ps skew | `build/s-tile-r2` |
+| Tile clock-pin slew at TT | <= 60 ps | 55.4 ps | `build/s-tile-r2` |
+| Tile signal slew and capacitance | Liberty and sign-off limits | pass | `build/s-tile-r2` |
+| Tile DRC, LVS, routing | clean | 0 router and deck violations, LVS pass | `build/s-tile-full` (first routing) |
+| Tile static IR drop | <= 0.5% | 0.35% (2.2 mV) | `build/s-tile-full` (first routing) |
+| Tile power, workload activity | reported | 7.21 mW at TT | `build/s-tile-full` (first routing) |
+| Tile utilization and aspect | 54%, 1.5:1 | 49.9% routed, 1.500 (121.608 x 81.810 um die) | `build/s-tile-full` (first routing) |
 | Tile slack after placement | >= -59 ps | -14.6 ps | runs/tile_route_1.rst |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
 | Top insertion, pin to any flop | <= 595 ps | 762 to 789 ps at SS after the clock tree (placement parasitics) | runs/top_route_1.rst |
@@ -43,9 +44,9 @@ on the content of commits `fb0660f` (tile) and `dd78a84` (top).
 | Channels between tiles | <= 12 um | 10.0 um | `make check-channels` on the placed top |
 | SLVT share | <= 32% per level | 0% of 34,613 routed tile cells, 0% of 42,161 placed top cells | `make check-vt-tile check-vt-top` on `6_final` (tile) and `3_place` (top) |
 | Sliced register bits within one row | >= 95% on the routed tile | 100% (2,304 of 2,304) | `make tile-slice-figure` on the tile's `6_final` |
-| Tile cells | planned 25,000 | 33,194 after synthesis, 34,580 placed | tile `signoff run` |
+| Tile cells | planned 25,000 | 33,194 after synthesis, 34,580 placed | `build/s-tile-full` (first routing) |
 | Top cells, own logic | planned 13,000 (bar 26,000) | 24,421 at the first synthesis, 25,716 with the copied lane registers | runs/top_place_1.rst, top_place_2 build 3 |
-| Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | tile `signoff run` |
+| Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | `build/s-tile-full` (first routing) |
 | Top mutants | 85% | 25 of 30 (83%), control 17 of 20 | `make ci` (listed in `signoff/pending`) |
 | Top coverage | 90% | 98.9% lines, 98.0% branches | `make ci` |
 
@@ -69,8 +70,11 @@ Closed:
 
 Open:
 
-- Tile sign-off misses, listed in `signoff/pending`: setup -0.003 ps on one path, clock-pin slew at TT
-  on 43 pins, and slew on the scan-enable net (165 pins at SS). A scripted ECO on the routed tile is the next step.
+- The tile was rebuilt from its clock tree with leaf buffers for the clock, repair margins and the scan-enable
+  tree kept whole. Setup, clock and electrical checks now pass on it (`build/s-tile-r2`). The other rows of the
+  tile come from the whole run on the first routed tile (`build/s-tile-full`), which is not yet repeated on the
+  rebuilt one, and no run is recorded in `runs/signoff.csv` yet. The tile's internal insertion (144.2 ps) is over
+  its 140 ps share of the block's budget.
 - The tile's routed utilization is 49.9% against the 54% target: the outline was derived before the grouped reads
   cut the cell area.
 - The top does not route: global routing overflows around the SRAM group, where the SRAMs and tiles leave only M6

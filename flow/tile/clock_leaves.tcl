@@ -1,25 +1,3 @@
-# Clock buffers (clkbuf_*) whose sinks see an edge slower than the threshold (ps, worst
-# loaded corner).
-proc slow_clock_buffers {threshold} {
-  set slow {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set worst 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-    }
-    if {$worst > $threshold} {
-      lappend slow $inst
-    }
-  }
-  return $slow
-}
-
 # Leaf buffers of the tree builder (clkbuf_leaf_*) with more than max_sinks flops get a twin
 # on the same input net, and each takes the half of the flops on its side of the longer
 # extent. The depth of the tree stays the same. Returns how many leaves were split.

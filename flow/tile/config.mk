@@ -79,12 +79,8 @@ export SLEW_MARGIN = 20
 # left one BUFx6f driving 81 scan enable pins, 46 of them over the slew limit.
 export SKIP_BUFFER_REMOVAL = 1
 
-# routed ECO, before the final report
+# routed ECO, between fill and the final report (tile-final in tile.mk)
 # eco.tcl measures the routed and extracted tile and repairs it only if slew, capacitance,
-# setup, hold or a clock edge misses. A repair routes the tile again from its guides.
-export PRE_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/eco.tcl
-export TILE_ECO_FILL_CELLS = $(FILL_CELLS)
-export TILE_ECO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
-export TILE_ECO_CLOCK_SLEW = 68
+# setup or hold misses. A repair routes the whole tile again on the kept placement.
 export TILE_ECO_SETUP_MARGIN = 2
 export TILE_ECO_HOLD_MARGIN = 5

@@ -35,7 +35,11 @@ tile-route:
 	$(TILE_FLOW) route
 
 # fill, final report with extraction, and the GDS
+# The ECO runs in a session of its own, because its extraction drops the router's patches
+# from the database, which must then not be written unless it was repaired and routed.
 tile-final:
+	$(TILE_FLOW) 6_1_fill
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TILE_FLOW) finish
 
 tile: tile-final

@@ -4,7 +4,7 @@
 TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(CURDIR)/build/mhv_top \
-	NUM_CORES=6 \
+	NUM_CORES=8 \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*'
 
 TOP_RESULTS = build/mhv_top/results/asap7/mhv_top/base

@@ -74,29 +74,44 @@ module mhv_dispatch #(
 
   // ray lane and lane strobes, one copy for each half of the band
   // phase_q is a one-hot copy of slot_phase, loaded with the phase after the current one, so that the
-  // lane multiplexer needs no decode from the slot counter; keep stops synthesis from merging the copies
+  // lane multiplexer needs no decode from the slot counter. The ray word is selected once, next to
+  // ray_q, so that only the selected word travels to the copies and not all of ray_q; keep stops
+  // synthesis from merging the copies
   assign phase_after = slot_phase + 2'd1;
 
+  logic [3:0]  phase_q;
+  logic [63:0] ray_lane_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= 4'b0001;
+    end else begin
+      phase_q <= 4'b0001 << phase_after;
+    end
+  end
+
+  assign ray_lane_next = ({64{phase_q[0]}} & ray_q[255:192]) | ({64{phase_q[1]}} & ray_q[63:0])
+                       | ({64{phase_q[2]}} & ray_q[127:64]) | ({64{phase_q[3]}} & ray_q[191:128]);
+
   for (genvar s = 0; s < SIDES; s++) begin : g_side
-    logic [3:0]  phase_q;
+    logic        first_q;
     logic        lane_shift_q;
     logic [63:0] ray_lane_q;
     logic        ray_first_q;
 
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
-        phase_q <= 4'b0001;
+        first_q <= 1'b1;
         lane_shift_q <= 1'b0;
       end else begin
-        phase_q <= 4'b0001 << phase_after;
+        first_q <= phase_after == 2'd0;
         lane_shift_q <= slot_end;
       end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      ray_lane_q <= ({64{phase_q[0]}} & ray_q[255:192]) | ({64{phase_q[1]}} & ray_q[63:0])
-                  | ({64{phase_q[2]}} & ray_q[127:64]) | ({64{phase_q[3]}} & ray_q[191:128]);
-      ray_first_q <= phase_q[0];
+      ray_lane_q <= ray_lane_next;
+      ray_first_q <= first_q;
     end
 
     assign lanes[s] = {lane_vert[s], lane_xform[s], ray_lane_q};

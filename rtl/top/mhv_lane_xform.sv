@@ -31,21 +31,18 @@ module mhv_lane_xform #(
   end
 
   // lane register, one copy for each half of the band so that no copy drives the whole
-  // band, each with its own copy of load_q; keep stops synthesis from merging the copies
+  // band; the next word is selected once, next to the macro, so that only the selected
+  // word travels to the copies and not the macro word and the capture word to each;
+  // keep stops synthesis from merging the copies
+  logic [63:0] lane_next;
+
+  assign lane_next = load_q ? read_data[63:0] : capture_q[127:64];
+
   for (genvar s = 0; s < SIDES; s++) begin : g_side
-    logic        side_load_q;
     logic [63:0] lane_q;
 
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        side_load_q <= 1'b0;
-      end else begin
-        side_load_q <= read;
-      end
-    end
-
-    (* keep *) always_ff @(posedge clk) begin
-      lane_q <= side_load_q ? read_data[63:0] : capture_q[127:64];
+      lane_q <= lane_next;
     end
 
     assign lane[s] = lane_q;

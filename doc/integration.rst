@@ -17,10 +17,11 @@ layout (GDS)                        ``mhv_top/results/asap7/mhv_top/base/6_final
 netlist                             ``mhv_top/results/asap7/mhv_top/base/6_final.v``                  top
 parasitics (SPEF)                   ``mhv_top/results/asap7/mhv_top/base/6_final.spef``               top
 constraints                         ``flow/top/mhv_top.func.sdc``, ``flow/top/mhv_top.shift.sdc``     top
-scan chains                         ``mhv_top/results/asap7/mhv_top/base/scan_chains.txt``            top
+scan chains                         ``mhv_top/views/mhv_top_scan_chains.txt``                         top
 tile layout, netlist, parasitics    ``mhv_tile/results/asap7/mhv_tile/base/6_final.{gds,v,spef}``     tile
 tile timing (SS, TT, FF)            ``mhv_tile/views/mhv_tile_{SS,TT,FF}.lib``                        tile
 tile abstract                       ``mhv_tile/results/asap7/mhv_tile/base/mhv_tile.lef``             tile
+tile scan chains                    ``mhv_tile/views/mhv_tile_scan_chains.txt``                       tile
 =================================== ================================================================= ==========
 
 The chip can time the macro flat, from both netlists with each level's SPEF, as the project's flat timing check
@@ -50,4 +51,6 @@ Test
 Scan shift uses ``scan_en`` high, with the clocks at the shift period of 10 ns. Every flip-flop except the
 synchronizers is on a chain. There are 36 chains: two in each tile, each brought to its own port pair, three in
 the top's core domain and one in its fabric domain. The chain file lists each chain's flops in shift order from
-its ``scan_in`` port.
+its ``scan_in`` port. ``make check-scan-tile`` and ``make check-scan-top`` trace the chains on the latest built
+database of each level, shift a pattern through every chain in a gate-level simulation, and only then write the
+chain files, with each flop's polarity against ``scan_in`` (the kit's scan flop has only an inverted output).

@@ -33,13 +33,15 @@ check-four-state-top:
 # scan shift through every chain
 check-scan-tile:
 	python3 scripts/scan_shift.py "$(TILE_CHECK_ODB)" --level mhv_tile --clock clk \
-		--flow-home $(CHECK_FLOW_HOME) --out $(CHECK_DIR)/scan_tile
+		--flow-home $(CHECK_FLOW_HOME) --out $(CHECK_DIR)/scan_tile \
+		--handoff build/mhv_tile/views/mhv_tile_scan_chains.txt
 
 # The top's chains run through the tiles' own netlists, so the tile database must be built too.
 check-scan-top:
 	python3 scripts/scan_shift.py "$(TOP_CHECK_ODB)" --block "$(TILE_CHECK_ODB)" $(TOP_MACRO_MODELS) \
 		--level mhv_top --clock clk --clock hclk --timeout 7200 \
-		--flow-home $(CHECK_FLOW_HOME) --out $(CHECK_DIR)/scan_top
+		--flow-home $(CHECK_FLOW_HOME) --out $(CHECK_DIR)/scan_top \
+		--handoff build/mhv_top/views/mhv_top_scan_chains.txt
 
 # threshold flavors and tile channels
 check-vt-tile:

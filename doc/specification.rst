@@ -249,13 +249,15 @@ puts these registers in fixed slots before global placement, and the placer fill
 
 The top is a 4:1 rectangle with eight tiles in each of two rows and 10 um channels (plain channels of at most
 12 um). The south row is placed in R0
-and the north row in MX, so all tile pins face the band between the rows. With a tile of 104 x 70 um the rows are
-902 um long, and the die is about 946 x 236 um with a band of about 90 um. The band holds, from west to east, the
+and the north row in MX, so all tile pins face the band between the rows. With the tile of 121.608 x 81.810 um the
+rows are about 1,044 um long, and the die is 1045.44 x 261.36 um with a band of 95.58 um. The band holds, from west to east, the
 candidate, result and commit logic with the two register files, then the dispatch controller with the six cache
 SRAMs at the middle of the band, each with its capture registers at its pin edge, and the gather chain along its
 length, each link between the two columns of its pair. Each of the seven lanes is registered twice, once for
 columns 0 to 3 and once for columns 4 to 7, and each copy lies halfway between its source and the far end of its
-half, because a single lane register at the middle of the band cannot reach the end tiles within the period. If
+half, because a single lane register at the middle of the band cannot reach the end tiles within the period. The
+next lane word is selected once, next to its source, and both copies register it, so that only 64 wires a copy
+cross the SRAM group. If
 the band is lower than a vertex SRAM (84 um) plus its halos, the die is widened at the west end. The candidate and
 result pins lie on the west edge, facing the traversal unit, and the fill, AHB-Lite and test pins on the south edge. The fill pins lie below the middle of the band and reach it on M7 over the south row. The top's
 signals use M1 to M7, and only M7 over the tiles. M8 and M9 carry power.
@@ -325,7 +327,8 @@ tile boundary budget              588 ps each side          half the period
 insertion delay                   567 ps with derate        400 ps top and 140 ps tile, 5% late derate
 static drop                       0.5% tile, 1.5% top       2% per rail in all
 tile outline                      121.608 x 81.810 um       4,402 um2 x 1.15 / 0.54 at 1.5:1, 1.08 um margin
-top outline                       946 x 236 um (estimate)   two rows of eight tiles, 10 um channels, 4:1
+top outline                       1045.44 x 261.36 um       two rows of eight tiles, 10 um channels, 1.08 um margins, 4:1
+band height                       95.58 um                  die less two tile rows and margins; a vertex SRAM needs 88 um
 ================================= ========================= =====================================================
 
 The counts of each level at the first synthesis, and the outlines that follow from the first placed tile, are

@@ -11,4 +11,5 @@ tile_place_1     tile  global place    -54.9    -773      +14.4     185,244    -
 top_place_1      top   global place    -473.6   --        -5        --         --     --         top_place_1.rst
 top_place_2      top   placement       -53.6    -54       +0.2      --         --     6,105 um2  top_place_2.rst
 top_route_1      top   global route    -102.3   -531      +8.0      138,100    --     6,675 um2  top_route_1.rst
+tile_final_1     tile  final, signed   +1.2     0         +5.2      0          0      4,730 um2  tile_final_1.rst
 ================ ===== =============== ======== ========= ========= ========== ====== ========== =====================

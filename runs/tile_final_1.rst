@@ -19,7 +19,11 @@ Sign-off
 
 ``signoff run signoff/mhv_tile.toml --record`` (``build/s-tile-rec``) passed 27 checks. The only failure was
 ``record``, because the pending row that waited for the first recorded run had nothing left to fail. The row is
-removed and the figures are in ``runs/signoff.csv``.
+removed and the figures are in ``runs/signoff.csv``. The whole run repeated on the same tile with the row gone
+(``build/s-tile-pass``, commit ``2fecd34``) ended::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS mhv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 ================================== ======================================= ===============================
 Figure                             Value                                   Limit

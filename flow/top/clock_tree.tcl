@@ -110,6 +110,35 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
+# clock gates
+# The placer left the candidate entry gates about 190 um from their registers, next to
+# their enable logic. Each gate is moved to the middle of its registers, where its own
+# tap will be, and the detailed placer legalizes it.
+set ::gate_centers {}
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach gated [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$gated isInputSignal]} {
+      lassign [$gated getAvgXY] found gated_x gated_y
+      incr sum_x $gated_x
+      incr sum_y $gated_y
+      incr count
+    }
+  }
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+  $gate setLocation [expr {$center_x - [[$gate getMaster] getWidth] / 2}] $center_y
+  dict set ::gate_centers [$gate getName] [list $center_x $center_y]
+  puts [format "clock tree: %s moved to the middle of its %d registers at %.1f %.1f um" [$gate getName] $count \
+    [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
+}
+
 # sinks by column
 set sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -141,44 +170,99 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} parent {0 0 1 1} {
   lappend level2 [list $x [tree_run $block $tree_buffer clock_h2_[lindex $pair 0] $from_net $from_x $band_y $x $band_y]]
 }
 
+# clock gate trunk
+# A gate and the tree behind it take about 130 ps more than a register tap's tree, and in
+# a trial with the gates on the column nets every other tap had to wait four to six delay
+# buffers for them. The gates are fed from the H-tree root instead, through a buffer of
+# their own so that the root keeps its load, and a run of buffers to each gate.
+set gate_root [tree_buffer $block $tree_buffer clock_gate_root $root $root_x $band_y]
+
 # leaves
-# A leaf drives the clock pins of its column's two tiles. The tap of the local tree for
-# the top's registers in the column, which the tree builder adds, takes the net before the
-# leaf, because that tree is deeper than the tiles' own.
+# A leaf drives the clock pins of its column's two tiles. The top's registers in the column
+# hang on taps from the net before the leaf, because their trees are deeper than the tiles'
+# own. In the first tree one tap served a whole column, and the columns at the register
+# files and the SRAM group (1,750 and 1,860 sinks) got trees 5 to 7 levels deep, while the
+# clock gates sat several levels down and started their own trees there, so gated registers
+# came up to 280 ps after the column's free ones. Now the free registers of a column are
+# split by x into taps of at most max_tap_sinks sinks, and each clock gate gets a tap of
+# its own, so that every local tree starts at the same level.
+set max_tap_sinks 400
 set tap_nets {}
-set ::tap_registers {}
+set ::tap_groups {}
 for {set column 0} {$column < 8} {incr column} {
   lassign [lindex $level2 [expr {$column / 2}]] from_x from_net
   set x [lindex $column_x $column]
   set leaf [tree_run $block $tree_buffer clock_leaf_$column $from_net $from_x $band_y $x $band_y]
-  set tap [tree_buffer $block $tree_buffer clock_tap_$column $from_net $x $band_y]
-  lappend tap_nets [$tap getName]
   set tiles 0
-  set registers 0
-  dict set ::tap_registers $column {}
+  set free {}
+  set gates {}
   if {[dict exists $sinks $column]} {
     foreach iterm [dict get $sinks $column] {
       set inst [$iterm getInst]
-      $iterm disconnect
-      if {[[$inst getMaster] getName] eq "mhv_tile"} {
+      set master [[$inst getMaster] getName]
+      if {$master eq "mhv_tile"} {
+        $iterm disconnect
         $iterm connect $leaf
         incr tiles
+      } elseif {[string match ICG* $master]} {
+        lappend gates $iterm
       } else {
-        $iterm connect $tap
-        if {![string match ICG* [[$inst getMaster] getName]]} {
-          dict lappend ::tap_registers $column [$inst getName]
-        }
-        incr registers
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend free [list $sink_x $sink_y $iterm]
       }
     }
   }
-  puts "clock tree: column $column leaf feeds $tiles tile clock pins and a tap of $registers sinks"
+
+  set free [lsort -integer -index 0 $free]
+  set parts [expr {int(ceil(double([llength $free]) / $max_tap_sinks))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $free] / $parts}]
+    set last [expr {($part + 1) * [llength $free] / $parts - 1}]
+    set members [lrange $free $first $last]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set name clock_tap_${column}_$part
+    set tap [tree_buffer $block $tree_buffer $name $from_net \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set names {}
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $tap
+      lappend names [[$iterm getInst] getName]
+    }
+    lappend tap_nets [$tap getName]
+    lappend ::tap_groups [list $name $column free $names]
+  }
+
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    lassign [dict get $::gate_centers [$gate getName]] gate_x gate_y
+    set name clock_gate_tap_[$gate getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set tap [tree_run $block $tree_buffer $name $gate_root $root_x $band_y $gate_x $gate_y]
+    $iterm disconnect
+    $iterm connect $tap
+    set names {}
+    foreach gated [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$gated isInputSignal]} {
+        lappend names [[$gated getInst] getName]
+      }
+    }
+    lappend ::tap_groups [list [string range [$tap getName] 0 end-4] $column gated $names]
+  }
+  puts "clock tree: column $column leaf feeds $tiles tile clock pins, $parts register taps of\
+    [llength $free] sinks and [llength $gates] clock gate taps"
 }
 
 # The trunk and H-tree nets take twice the width and spacing of the clock layers.
 create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
 foreach net $::tree_nets {
-  if {[string match clock_tap_* [$net getName]]} {
+  if {[string match clock_tap_* [$net getName]] || [string match clock_gate_tap_* [$net getName]]} {
     continue
   }
   assign_ndr -ndr clock_trunk -net [$net getName]

@@ -1,13 +1,16 @@
 set block [ord::get_db_block]
 
-# register clock pins of the local trees, by column
+# free register clock pins of the local trees, by column
 set column_registers {}
 for {set column 0} {$column < 8} {incr column} {
   dict set column_registers $column {}
 }
-foreach {column names} $::tap_registers {
-  foreach name $names {
-    dict lappend column_registers $column [[$block findInst $name] findITerm CLK]
+foreach group $::tap_groups {
+  lassign $group tap column kind names
+  if {$kind eq "free"} {
+    foreach name $names {
+      dict lappend column_registers $column [[$block findInst $name] findITerm CLK]
+    }
   }
 }
 
@@ -57,23 +60,26 @@ if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
 }
 puts [format "clock tree: tile insertion delay %.1f ps" $insertion]
 
-# column latencies
-# Arrivals are the mean of each column's tap registers and of its two tile clock pins, at
-# the slow corner.
+# tap latencies
+# Arrivals are the mean over each tap's registers, and over each column's two tile clock
+# pins, at the slow corner.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set register_column {}
-foreach {column names} $::tap_registers {
+set group_pins {}
+foreach group $::tap_groups {
+  lassign $group tap column kind names
+  set pins {}
   foreach name $names {
-    dict set register_column $name $column
+    set inst [$block findInst $name]
+    foreach pin_name {CLK clk} {
+      if {[$inst findITerm $pin_name] ne "NULL"} {
+        lappend pins [get_pins $name/$pin_name]
+      }
+    }
   }
-}
-set clock_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
-  if {[dict exists $register_column $name]} {
-    dict lappend clock_pins [dict get $register_column $name] $pin
+  if {[llength $pins] > 0} {
+    dict set group_pins $tap $pins
   }
 }
 
@@ -85,21 +91,15 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The local trees differ in depth, so the taps are first delayed to the latest column,
-# which keeps the top's registers within a buffer of each other. Then each column's tiles,
-# or its tap, are delayed until the registers come the insertion delay after the tile
-# clock pins. A BUFx4 stage is about 30 ps here, so the tolerance is 20 ps.
-set columns {}
-for {set column 0} {$column < 8} {incr column} {
-  if {[dict exists $clock_pins $column]} {
-    lappend columns $column
-  }
-}
-proc delay_tap {block column added} {
-  set tap [$block findInst clock_tap_$column]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$tap findITerm A] getNet] getName] \
-    -load_pins [list clock_tap_$column/A] -buffer_name clock_tap_delay_${column}_$added \
-    -net_name clock_tap_delay_${column}_$added
+# The local trees differ in depth, so every tap is first delayed to the latest one, which
+# keeps the top's registers within a buffer of each other. Then each column's tiles, or
+# its taps, are delayed until the registers come the insertion delay after the tile clock
+# pins. A BUFx4 stage is about 30 ps here, so the tolerance is 20 ps.
+set ::delays 0
+proc delay_tap {tap} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[ord::get_db_block] findInst $tap] findITerm A] getNet] getName] \
+    -load_pins [list $tap/A] -buffer_name clock_tap_delay_$::delays -net_name clock_tap_delay_$::delays
+  incr ::delays
 }
 proc delay_tiles {block column added} {
   set south [[$block findInst u_tile$column] findITerm clk]
@@ -109,29 +109,57 @@ proc delay_tiles {block column added} {
 }
 
 set latest 0.0
-foreach column $columns {
-  set latest [expr {max($latest, [mean_arrival [dict get $clock_pins $column]])}]
+dict for {tap pins} $group_pins {
+  set latest [expr {max($latest, [mean_arrival $pins])}]
 }
-foreach column $columns {
-  set registers [dict get $clock_pins $column]
-  set tiles_pins [list [get_pins u_tile$column/clk] [get_pins u_tile[expr {$column + 8}]/clk]]
-  set taps 0
-  while {$taps < 6 && $latest - [mean_arrival $registers] > 20.0} {
-    delay_tap $block $column $taps
-    incr taps
+dict for {tap pins} $group_pins {
+  set added 0
+  while {$added < 6 && $latest - [mean_arrival $pins] > 20.0} {
+    delay_tap $tap
+    incr added
   }
+  puts [format "clock tree: %s, %d delay buffers, registers at %.1f ps" $tap $added [mean_arrival $pins]]
+}
+
+for {set column 0} {$column < 8} {incr column} {
+  set taps {}
+  set registers {}
+  foreach group $::tap_groups {
+    set tap [lindex $group 0]
+    if {[lindex $group 1] == $column && [dict exists $group_pins $tap]} {
+      lappend taps $tap
+      set registers [concat $registers [dict get $group_pins $tap]]
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set tiles_pins [list [get_pins u_tile$column/clk] [get_pins u_tile[expr {$column + 8}]/clk]]
   set tiles 0
   while {$tiles < 6 && [mean_arrival $registers] - [mean_arrival $tiles_pins] - $insertion > 20.0} {
     delay_tiles $block $column $tiles
     incr tiles
   }
-  while {$taps < 6 && $insertion - ([mean_arrival $registers] - [mean_arrival $tiles_pins]) > 20.0} {
-    delay_tap $block $column $taps
-    incr taps
+  set added 0
+  while {$added < 6 && $insertion - ([mean_arrival $registers] - [mean_arrival $tiles_pins]) > 20.0} {
+    foreach tap $taps {
+      delay_tap $tap
+    }
+    incr added
   }
   puts [format "clock tree: column %d, %d tap and %d tile delay buffers, registers at %.1f ps, %.1f ps after the tiles" \
-    $column $taps $tiles [mean_arrival $registers] [expr {[mean_arrival $registers] - [mean_arrival $tiles_pins]}]]
+    $column $added $tiles [mean_arrival $registers] [expr {[mean_arrival $registers] - [mean_arrival $tiles_pins]}]]
 }
+
+# spread of the register arrivals
+set arrivals {}
+dict for {tap pins} $group_pins {
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+puts [format "clock tree: %d top registers from %.1f to %.1f ps" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 
 # timing repair on the built tree
 set ::clock_tree_built 1

@@ -67,10 +67,14 @@ set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[35]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[35]}]
 
 # scan enable
-# It switches only around shift, which runs at 10 ns, so the flow gives it the whole core
-# period to reach the east tiles. Its hold check stays.
+# The func constraints hold it at 0, and the shift constraints time it at the 10 ns shift
+# period, so no path from it has to settle in one core period. Here it gets four, which
+# keeps repair from building a one-period tree to every scan flop of the macro, and its
+# hold check stays at the same edge for the shift paths.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
 
 # asynchronous resets
 # rst_n and hresetn enter only their two-flop synchronizers, so the wire to the first

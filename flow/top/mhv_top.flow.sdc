@@ -75,6 +75,7 @@ set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+set_max_delay 4704 -from [get_ports scan_en] -to [get_clocks fabric_clk]
 
 # asynchronous resets
 # rst_n and hresetn enter only their two-flop synchronizers, so the wire to the first

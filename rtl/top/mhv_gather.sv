@@ -21,16 +21,24 @@ module mhv_gather (
   logic [15:0][136:0] done_data;
   logic [3:0]         pair_valid;
   logic [3:0][136:0]  pair_data;
+  logic [7:0]         column_valid;
+  logic [7:0][136:0]  column_data;
 
   for (genvar t = 0; t < 16; t++) begin : g_tile
     assign done_data[t] = {done_hit[t], done_t[t], done_u[t], done_v[t], done_tag[t]};
   end
 
   // column pairs
-  // pair j is columns 2j and 2j+1, that is tiles 2j and 2j+1 in the south row and 2j+8 and 2j+9 in the north row
+  // pair j is columns 2j and 2j+1, that is tiles 2j and 2j+1 in the south row and 2j+8 and 2j+9 in the north row;
+  // the two tiles of a column are merged first, across the band, so that one word a column runs along it
+  for (genvar c = 0; c < 8; c++) begin : g_column
+    assign column_valid[c] = done_valid[c] | done_valid[c + 8];
+    assign column_data[c] = done_data[c] | done_data[c + 8];
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_pair
-    assign pair_valid[j] = done_valid[2 * j] | done_valid[2 * j + 1] | done_valid[2 * j + 8] | done_valid[2 * j + 9];
-    assign pair_data[j] = done_data[2 * j] | done_data[2 * j + 1] | done_data[2 * j + 8] | done_data[2 * j + 9];
+    assign pair_valid[j] = column_valid[2 * j] | column_valid[2 * j + 1];
+    assign pair_data[j] = column_data[2 * j] | column_data[2 * j + 1];
   end
 
   // chain from the east end to the commit unit at the west end

@@ -44,6 +44,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(RAM_LIBS)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+TOP_BAND_CHANNEL ?= 0
+export TOP_BAND_CHANNEL
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2

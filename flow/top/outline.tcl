@@ -22,16 +22,19 @@ set quarter_row [expr {4 * $row}]
 set die_height [expr {(($width_needed + $quarter_row - 1) / $quarter_row) * $row}]
 set band [expr {$die_height - 2 * $margin - 2 * $tile_height}]
 
-# The band must hold a vertex SRAM upright with its row halos. If it does not, the die grows
-# to fit it and the extra width goes to the west end, where the tiles leave it free.
+# The band must hold a vertex SRAM upright with its row halos and a channel of
+# TOP_BAND_CHANNEL um beside it for the wires that cross the SRAM group on M2 and M4. If
+# it does not, the die grows and the extra width goes to the west end, where the tiles
+# leave it free.
 set vertex_ram [$db findMaster fakeram_256x128]
 set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-set band_needed [expr {[$vertex_ram getHeight] + 2 * $halo}]
+set channel [expr {round($::env(TOP_BAND_CHANNEL) * $dbu)}]
+set band_needed [expr {[$vertex_ram getHeight] + 2 * $halo + $channel}]
 if {$band < $band_needed} {
   set height_needed [expr {2 * $margin + 2 * $tile_height + $band_needed}]
   set die_height [expr {(($height_needed + $row - 1) / $row) * $row}]
   set band [expr {$die_height - 2 * $margin - 2 * $tile_height}]
-  puts "outline: band raised to fit the vertex SRAMs, die widened at the west end"
+  puts "outline: band raised to fit the vertex SRAMs and the channel, die widened at the west end"
 }
 set die_width [expr {4 * $die_height}]
 

@@ -250,7 +250,10 @@ puts these registers in fixed slots before global placement, and the placer fill
 The top is a 4:1 rectangle with eight tiles in each of two rows and 10 um channels (plain channels of at most
 12 um). The south row is placed in R0
 and the north row in MX, so all tile pins face the band between the rows. With the tile of 121.608 x 81.810 um the
-rows are about 1,044 um long, and the die is 1045.44 x 261.36 um with a band of 95.58 um. The band holds, from west to east, the
+rows are about 1,044 um long. The 4:1 outline around them would leave a band of 95.6 um, in which global routing
+did not converge at the SRAM group, so the band must hold a vertex SRAM with its halos and a 22 um routing channel
+(110 um). The die is therefore 1103.76 x 275.94 um with a band of 110.16 um, and the 58 um of extra width lie at
+the west end, west of the first tile column, where the commit logic and the register files use them. The band holds, from west to east, the
 candidate, result and commit logic with the two register files, then the dispatch controller with the six cache
 SRAMs at the middle of the band, each with its capture registers at its pin edge, and the gather chain along its
 length, each link between the two columns of its pair. Each of the seven lanes is registered twice, once for
@@ -327,8 +330,8 @@ tile boundary budget              588 ps each side          half the period
 insertion delay                   567 ps with derate        400 ps top and 140 ps tile, 5% late derate
 static drop                       0.5% tile, 1.5% top       2% per rail in all
 tile outline                      121.608 x 81.810 um       4,402 um2 x 1.15 / 0.54 at 1.5:1, 1.08 um margin
-top outline                       1045.44 x 261.36 um       two rows of eight tiles, 10 um channels, 1.08 um margins, 4:1
-band height                       95.58 um                  die less two tile rows and margins; a vertex SRAM needs 88 um
+top outline                       1103.76 x 275.94 um       4:1, set by the band; two rows of eight tiles with 10 um channels
+band height                       110.16 um                 vertex SRAM 84 um, halos 2 x 2 um, 22 um routing channel
 ================================= ========================= =====================================================
 
 The counts of each level at the first synthesis, and the outlines that follow from the first placed tile, are

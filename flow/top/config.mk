@@ -44,7 +44,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(RAM_LIBS)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
-TOP_BAND_CHANNEL ?= 0
+# A band of 95.6 um (the 4:1 outline around the tiles) overflowed in global routing at the
+# SRAM group by 134,000 to 187,000 before iterations and never converged; a channel of
+# 22 um beside the vertex SRAMs (band 110.2 um, die widened by 58 um) routed with no
+# overflow (runs/top_route_3.rst).
+TOP_BAND_CHANNEL ?= 22
 export TOP_BAND_CHANNEL
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl

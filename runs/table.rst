@@ -12,4 +12,10 @@ top_place_1      top   global place    -473.6   --        -5        --         -
 top_place_2      top   placement       -53.6    -54       +0.2      --         --     6,105 um2  top_place_2.rst
 top_route_1      top   global route    -102.3   -531      +8.0      138,100    --     6,675 um2  top_route_1.rst
 tile_final_1     tile  final, signed   +1.2     0         +5.2      0          0      4,730 um2  tile_final_1.rst
+top_route_2      top   global route    -89.5    -96       -44.5     186,797*   --     --         top_route_2.rst
+top_route_3 (3)  top   global route    -137.0   -137      +10.0     142,764*   --     --         top_route_3.rst
+top_route_3 (4)  top   global route    -242.3   -2,658    +10.0     0          --     --         top_route_3.rst
 ================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
+
+An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
+of these rows is after the clock tree's repair, before global routing.

@@ -13,42 +13,43 @@ The top after placement: sixteen tiles in two rows (the north row mirrored), and
 register files at the west end and the six cache SRAMs at the middle. The red cells are the lane registers that
 are copied for each half of the band.
 
-**Status: not signed off.** Both levels are at full size. The tile is routed and streamed to GDS. A whole `signoff`
-run on its first routing missed three checks by small margins, and the rebuilt tile passes those
-three. The top is placed and has its clock tree, and it does not yet route. The RTL is not frozen. Each figure below names the run that made it. The first routed tile
-(`build/s-tile-full`) was built from commit `fb0660f`, the rebuilt tile (`build/s-tile-r2`) from the commit that
-adds its clock leaf buffers, and the top from `dd78a84`.
+**Status: the tile is signed off, the top is not.** Both levels are at full size. The routed tile passes a whole
+`signoff` run (SIGNOFF PASS, `build/s-tile-pass`, on the tile built from commit `6a5f268` and checked at
+`2fecd34`), and its figures are recorded in `runs/signoff.csv`. The top is placed and has its clock tree, but
+global routing still overflows at the SRAM group, so the top has no routed database, GDS or sign-off run yet. The
+RTL is not frozen. Each figure below names the run that made it. Top figures come from `top_route_3`
+(runs/top_route_3.rst), built from commit `5dafc70`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS | slack >= 0 | +1.2 ps (routed, extracted) | `signoff run --only slack,clocks,electrical` on the rebuilt tile, `build/s-tile-r2` |
-| Tile hold at SS, TT, FF | slack >= 0 | +20.9, +13.4, +5.2 ps | `build/s-tile-r2` |
-| Tile clock | insertion <= 140 ps, skew <= 40 ps | 144.2 ps mean arrival at SS (over the 140 ps budget), 29.1 ps skew | `build/s-tile-r2` |
-| Tile clock-pin slew at TT | <= 60 ps | 55.4 ps | `build/s-tile-r2` |
-| Tile signal slew and capacitance | Liberty and sign-off limits | pass | `build/s-tile-r2` |
-| Tile DRC, LVS, routing | clean | 0 router and deck violations, LVS pass | `build/s-tile-full` (first routing) |
-| Tile static IR drop | <= 0.5% | 0.35% (2.2 mV) | `build/s-tile-full` (first routing) |
-| Tile power, workload activity | reported | 7.21 mW at TT | `build/s-tile-full` (first routing) |
-| Tile utilization and aspect | 54%, 1.5:1 | 49.9% routed, 1.500 (121.608 x 81.810 um die) | `build/s-tile-full` (first routing) |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks passed | `build/s-tile-pass` (runs/tile_final_1.rst) |
+| Tile setup at SS | slack >= 0 | +1.2 ps (routed, extracted) | `build/s-tile-pass` |
+| Tile hold at SS, FF | slack >= 0 | +20.9, +5.2 ps | `build/s-tile-pass` |
+| Tile clock | insertion <= 140 ps, skew <= 40 ps | 144.2 ps mean port register arrival at SS (over the 140 ps share), 29.1 ps skew | `build/s-tile-pass` |
+| Tile clock-pin slew at TT | <= 60 ps | 55.4 ps | `build/s-tile-pass` |
+| Tile DRC, LVS, routing | clean | 0 router and deck violations, LVS pass | `build/s-tile-pass` |
+| Tile static IR drop | <= 0.5% | 0.49% VDD, 0.32% VSS | `build/s-tile-pass` |
+| Tile power, workload activity | reported | 7.40 mW at SS | `build/s-tile-pass` |
+| Tile utilization and aspect | 54%, 1.5:1 | 49.7% (4,730 of 9,514 um2 core), 1.486 (121.608 x 81.810 um die) | `build/s-tile-pass` |
 | Tile slack after placement | >= -59 ps | -14.6 ps | runs/tile_route_1.rst |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
-| Top insertion, pin to any flop | <= 595 ps | 762 to 789 ps at SS after the clock tree (placement parasitics) | runs/top_route_1.rst |
-| Top setup after the clock tree, SS | slack >= 0 | -102.3 ps, hold +8.0 ps (placement parasitics) | runs/top_route_1.rst |
-| Top routability | no overflow | 138,100 overflow in global routing, around the SRAM group | runs/top_route_1.rst |
-| Skew across the block, flat | <= 100 ps | not measured (top not routed) | |
+| Top insertion, pin to any flop | <= 595 ps | top registers 702 to 883 ps, tile clock pins about 620 to 680 ps plus 143.5 ps inside the tile, at SS after the clock tree (placement parasitics) | runs/top_route_3.rst |
+| Top setup after the clock tree, SS | slack >= 0 | -137.0 ps on `fill_ready` alone, hold repaired (6,904 buffers) | runs/top_route_3.rst |
+| Top routability | no overflow | 0 overflow in global routing with the 22 um band channel (142,764 before iterations and no convergence without it); detailed routing not finished | runs/top_route_3.rst |
+| Skew across the block, flat | <= 100 ps | not measured (top not routed); the top's registers alone spread over 181 ps | runs/top_route_3.rst |
 | Top static IR drop | <= 1.5% | not measured | |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
 | Tile interval | 64 cycles | 64 cycles | tile bench, `test=interval` |
 | Channels between tiles | <= 12 um | 10.0 um | `make check-channels` on the placed top |
-| SLVT share | <= 32% per level | 0% of 34,613 routed tile cells, 0% of 42,161 placed top cells | `make check-vt-tile check-vt-top` on `6_final` (tile) and `3_place` (top) |
+| SLVT share | <= 32% per level | 0% of 34,613 routed tile cells, 0% of 42,161 placed top cells | `make check-vt-tile check-vt-top` on `6_final` (tile) and `3_place` (top, top_place_2) |
 | Sliced register bits within one row | >= 95% on the routed tile | 100% (2,304 of 2,304) | `make tile-slice-figure` on the tile's `6_final` |
-| Tile cells | planned 25,000 | 33,194 after synthesis, 34,580 placed | `build/s-tile-full` (first routing) |
-| Top cells, own logic | planned 13,000 (bar 26,000) | 24,421 at the first synthesis, 25,716 with the copied lane registers | runs/top_place_1.rst, top_place_2 build 3 |
-| Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | `build/s-tile-full` (first routing) |
-| Top mutants | 85% | 25 of 30 (83%), control 17 of 20 | `make ci` (listed in `signoff/pending`) |
-| Top coverage | 90% | 98.9% lines, 98.0% branches | `make ci` |
+| Tile cells | planned 25,000 | 33,194 after synthesis, 34,580 placed | `build/s-tile-pass` |
+| Top cells, own logic | planned 13,000 (bar 26,000) | 24,828 after synthesis | runs/top_route_2.rst |
+| Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | `build/s-tile-pass` |
+| Top mutants | 85% | 24 of 30 (80%), control 17 of 20 | `build/s-top-mut3` on `5dafc70` (listed in `signoff/pending`) |
+| Top coverage | 90% | 99.8% lines, 99.7% branches | `build/s-top-mut3` |
 
 ## Closed and open
 
@@ -57,36 +58,34 @@ Closed:
 - Specification, interface, integration notes and design review table (`doc/`), with every review finding and the
   four cases of the second review tied to a test or run.
 - Bit-exact reference model and the schedule generator with its checks (`model/`), ROM generated from the schedule.
-- RTL of both levels at full size. Both benches pass every run under `signoff` (tile 6 runs, top 10 runs,
-  including the tile corner cases sent to every tile).
-- Constraints of both levels in func and shift, with a flow SDC that leaves the scan enable free.
-- The tile: grouped scratch reads (routable, runs/tile_route_1.rst), scan swap and two chains, slice placement,
-  clock tree, routing on M1 to M5, fill and GDS, and timing views at SS, TT and FF written one corner a session.
-- The top through placement within 5% of the period, with scan chains that start and end at their port pairs, and
-  its clock tree (trunk and H-tree) built.
-- Own checks with self-tests: scan shift through every chain, four-state reset, SLVT share, channels, floorplan,
-  flat timing and clock tree (the last two are not yet run on the design).
-- CI (`make ci`) took about 28 minutes in a trial from a clean copy on this machine.
+- RTL of both levels at full size. Both benches pass every run under `signoff`.
+- Constraints of both levels in func and shift, and flow constraints that leave the scan enable free.
+- The tile, signed off: grouped scratch reads, scan swap and two chains, slice placement, clock tree with leaf
+  buffers, routing on M1 to M5, fill, GDS, a routed ECO step that repairs only real misses, timing views at SS, TT
+  and FF from the routed and extracted tile (one corner a session), and its scan chain file.
+- The top through placement and clock tree, with the lane words selected once at their source, taps of at most
+  400 registers, and the clock gates on a trunk of their own (runs/top_route_2.rst, runs/top_route_3.rst).
+- Own checks with self-tests: scan shift through every chain (which also writes each level's chain file), four-state
+  reset, SLVT share, channels, floorplan, flat timing and clock tree.
+- CI (`make ci`) passed from a clean clone of commit `b1dc533` in 24 minutes on this machine.
 
 Open:
 
-- The tile was rebuilt from its clock tree with leaf buffers for the clock, repair margins and the scan-enable
-  tree kept whole. Setup, clock and electrical checks now pass on it (`build/s-tile-r2`). The other rows of the
-  tile come from the whole run on the first routed tile (`build/s-tile-full`), which is not yet repeated on the
-  rebuilt one, and no run is recorded in `runs/signoff.csv` yet. The tile's internal insertion (144.2 ps) is over
-  its 140 ps share of the block's budget.
-- The tile's routed utilization is 49.9% against the 54% target: the outline was derived before the grouped reads
-  cut the cell area.
-- The top does not route: global routing overflows around the SRAM group, where the SRAMs and tiles leave only M6
-  to cross the band and the lane copies double the wires that cross it (runs/top_route_1.rst). Its detailed
-  routing, GDS and whole `signoff` run, and the flat timing and clock checks on the routed macro, are not done.
-- The top's insertion delay (762 to 789 ps after the tree) is over the 595 ps limit: the trunk and H-tree from the
-  southwest corner are too long for the budget of the specification.
-- Top mutants 25 of 30 against a bar of 26. The survivors lie in logic that the generated schedule never reaches,
-  as `signoff/pending` lists. The read network has selects for 249 of its 384 port and word pairs that the ROM
-  never reads, which no test can reach. Generating the read selects from the schedule is the open RTL change
-  before freeze.
-- RTL freeze is not declared.
+- The top does not route. Global routing overflows over and beside the transform and vertex SRAMs, where only M6
+  crosses the SRAM bodies (runs/top_route_3.rst). A taller band (runs/top_route_3.rst, build 4) did not lower the
+  overflow. Detailed routing, GDS, the whole `signoff` run on the top, the top's IR drop and the flat timing and
+  clock checks on the routed macro are not done.
+- The insertion delay is over the 595 ps limit: the trunk and H-tree from the southwest pin reach the leaves at
+  about 575 ps at SS with the flow's wire estimate, before the tile's 143.5 ps and the top's local trees.
+- The tile's internal insertion (144.2 ps) is over its 140 ps share. Upsizing the tree above its leaves did not
+  lower it (runs/tile_final_1.rst).
+- The tile's utilization is 49.7% against the 54% target: the outline was derived before the grouped reads cut the
+  cell area.
+- Top mutants 24 of 30 against a bar of 26. The survivors lie in logic that the generated schedule never reaches
+  or that no output can see, as `signoff/pending` lists. The read network of the tile has selects for 249 of its
+  384 port and word pairs that the ROM never reads. Generating them from the schedule is an open RTL change.
+- RTL freeze is not declared, because the top's routing still calls for RTL changes (two were made for it in
+  this round: the lane selection and the gather's column words).
 - A schedule for three FMA pipelines is not generated. The RTL takes N_FMA = 3, but the ROM supports only 2, which
   is the planned and built configuration.
 

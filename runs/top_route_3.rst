@@ -3,6 +3,7 @@ Top, routing channel at the SRAM group
 
 Run ``top_route_3``: two builds of the top from synthesis through global routing, side by side, with the gather's
 column words, the south-edge pins spread before global routing and M5 to M7 derated by 0.10 (commit ``5dafc70``).
+Build 4 also spread the pins clear of the M7 straps, so its content is that of commit ``f1a0d76``.
 Build 3 kept the 4:1 outline around the tile rows (band 95.58 um). Build 4 gave the band a 22 um channel beside
 the vertex SRAMs (``TOP_BAND_CHANNEL=22`` on the command line, band 110.16 um, die 1103.76 x 275.94 um), which is
 now the setting in ``flow/top/config.mk``. Both read the tile's routed views. Figures are at SS with placement

@@ -15,10 +15,11 @@ are copied for each half of the band.
 
 **Status: the tile is signed off, the top is not.** Both levels are at full size. The routed tile passes a whole
 `signoff` run (SIGNOFF PASS, `build/s-tile-pass`, on the tile built from commit `6a5f268` and checked at
-`2fecd34`), and its figures are recorded in `runs/signoff.csv`. The top is placed and has its clock tree, but
-global routing still overflows at the SRAM group, so the top has no routed database, GDS or sign-off run yet. The
+`2fecd34`), and its figures are recorded in `runs/signoff.csv`. The top is placed and has its clock tree, and on
+the floorplan with a 22 um routing channel in the band it routes globally without overflow. Its detailed routing is
+not finished, so the top has no routed database, GDS or sign-off run yet. The
 RTL is not frozen. Each figure below names the run that made it. Top figures come from `top_route_3`
-(runs/top_route_3.rst), built from commit `5dafc70`.
+(runs/top_route_3.rst), build 4, whose content is that of commit `f1a0d76`.
 
 ## Targets and results
 
@@ -71,10 +72,10 @@ Closed:
 
 Open:
 
-- The top does not route. Global routing overflows over and beside the transform and vertex SRAMs, where only M6
-  crosses the SRAM bodies (runs/top_route_3.rst). A taller band (runs/top_route_3.rst, build 4) did not lower the
-  overflow. Detailed routing, GDS, the whole `signoff` run on the top, the top's IR drop and the flat timing and
-  clock checks on the routed macro are not done.
+- The top is not routed in detail. Global routing converged only once the band got a 22 um channel beside the
+  vertex SRAMs, which widens the die to 1103.76 x 275.94 um (runs/top_route_3.rst). Detailed routing, GDS, the whole
+  `signoff` run on the top, the top's IR drop and the flat timing and clock checks on the routed macro are not done.
+  Setup after the tree misses by 242 ps at `u_cand_in.cand_entry_head` on that floorplan.
 - The insertion delay is over the 595 ps limit: the trunk and H-tree from the southwest pin reach the leaves at
   about 575 ps at SS with the flow's wire estimate, before the tile's 143.5 ps and the top's local trees.
 - The tile's internal insertion (144.2 ps) is over its 140 ps share. Upsizing the tree above its leaves did not

@@ -7,11 +7,12 @@ with a division-free edge-function test, keeps the closest hit of each ray, and 
 Sixteen hardened tiles (`mhv_tile`) do the arithmetic, and the top (`mhv_top`) holds dispatch, the keyframe caches
 in six SRAMs, the reorder window in two register files, and the AHB-Lite registers.
 
-![Top after placement](runs/top_place_2.png)
+![Top after the clock tree](runs/top_route_3.png)
 
-The top after placement: sixteen tiles in two rows (the north row mirrored), and the band between them with the
-register files at the west end and the six cache SRAMs at the middle. The red cells are the lane registers that
-are copied for each half of the band.
+The top after its clock tree, on the floorplan with the band channel: sixteen tiles in two rows (the north row
+mirrored) and the band between them, with the register files at the west end and the six cache SRAMs at the middle.
+Red cells are the lane registers, copied for each half of the band, blue the load multiplexers at the tile pins and
+green the clock tree's buffers.
 
 **Status: the tile is signed off, the top is not.** Both levels are at full size. The routed tile passes a whole
 `signoff` run (SIGNOFF PASS, `build/s-tile-pass`, on the tile built from commit `6a5f268` and checked at

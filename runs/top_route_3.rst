@@ -12,6 +12,11 @@ parasitics.
 Global route
 ------------
 
+.. image:: top_route_3.png
+
+Build 4 after its clock tree: red the lane registers, blue the load multiplexers, green the clock tree's buffers.
+
+
 =============================================== =================== ===================
 Figure                                          Build 3             Build 4
 =============================================== =================== ===================

@@ -6,7 +6,8 @@ column words, the south-edge pins spread before global routing and M5 to M7 dera
 Build 4 also spread the pins clear of the M7 straps, so its content is that of commit ``f1a0d76``.
 Build 3 kept the 4:1 outline around the tile rows (band 95.58 um). Build 4 gave the band a 22 um channel beside
 the vertex SRAMs (``TOP_BAND_CHANNEL=22`` on the command line, band 110.16 um, die 1103.76 x 275.94 um), which is
-now the setting in ``flow/top/config.mk``. Both read the tile's routed views. Figures are at SS with placement
+now the setting in ``flow/top/config.mk``. Build 3 ran with 8 threads and build 4 with 6. Both read the tile's
+routed views. Figures are at SS with placement
 parasitics.
 
 Global route

@@ -60,7 +60,10 @@ setup after the tree's repair            -137.0 ps, 1 path    -242.3 ps, 26 path
 hold buffers                             6,904                5,319
 ======================================== ==================== ====================
 
-In build 3 only ``fill_ready`` misses. In build 4 the worst endpoint is ``u_cand_in.cand_entry_head``; its paths
-were not yet read, and the candidate pins on the west edge now lie 58 um further from the band's logic.
+In build 3 only ``fill_ready`` misses. In build 4 the worst path runs inside the candidate buffer, from
+``u_cand_in.newest_q`` to ``u_cand_in.cand_entry_head`` (-239.1 ps in a separate timing session). Its launch
+clock arrives at 792.8 ps and its capture clock at 682.3 ps, so 110 ps of the miss is skew between two taps, and
+its data path of 1,299 ps crosses the candidate entries through a chain of repair buffers. The spread of the top's
+register arrivals (148 ps in build 4) has to come down for this path.
 
 Not done in this run: detailed routing, which build 4 goes on to.

@@ -92,6 +92,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_pre.tcl
+# The repair after global routing took 42 minutes of repair_design, then left the worst
+# slack at -248.6 ps through 1,100 iterations of repair_timing and stopped with GRT-0229
+# (an edge usage of 65535) in its incremental route, so the routed top is repaired by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final
 export ADDITIONAL_GDS = $(TILE_GDS)

@@ -66,4 +66,18 @@ clock arrives at 792.8 ps and its capture clock at 682.3 ps, so 110 ps of the mi
 its data path of 1,299 ps crosses the candidate entries through a chain of repair buffers. The spread of the top's
 register arrivals (148 ps in build 4) has to come down for this path.
 
-Not done in this run: detailed routing, which build 4 goes on to.
+Repair after global routing
+---------------------------
+
+The flow's repair in the global route step of build 4 ran ``repair_design`` for 42 minutes and then
+``repair_timing`` with global-route parasitics, which found 800 setup endpoints and left the worst at -248.6 ps
+on ``u_dispatch.g_side[1].ray_lane_q[59]``, the east copy of the ray lane, through 1,100 iterations. It then
+stopped in its incremental route::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1116, 207) usage=65535 limit=3400
+
+so the step wrote no database. The step now routes without the repair (``SKIP_INCREMENTAL_REPAIR``), and the
+routed top is left to be repaired by ECO. The ray lane's east copy sits halfway between ``ray_q`` and the east
+end, and both moved with the wider die, so its path is the first to read after routing.
+
+Not done in this run: detailed routing.

@@ -76,7 +76,9 @@ Open:
 - The top is not routed in detail. Global routing converged only once the band got a 22 um channel beside the
   vertex SRAMs, which widens the die to 1103.76 x 275.94 um (runs/top_route_3.rst). Detailed routing, GDS, the whole
   `signoff` run on the top, the top's IR drop and the flat timing and clock checks on the routed macro are not done.
-  Setup after the tree misses by 242 ps at `u_cand_in.cand_entry_head` on that floorplan.
+  Setup misses by 242 ps after the tree and by 249 ps (800 endpoints) with global-route parasitics on that
+  floorplan. The flow's repair at global routing did not move the worst slack and stopped with GRT-0229, so it is
+  skipped, and the routed top is to be repaired by ECO.
 - The insertion delay is over the 595 ps limit: the trunk and H-tree from the southwest pin reach the leaves at
   about 575 ps at SS with the flow's wire estimate, before the tile's 143.5 ps and the top's local trees.
 - The tile's internal insertion (144.2 ps) is over its 140 ps share. Upsizing the tree above its leaves did not

@@ -37,10 +37,10 @@ RTL is not frozen. Each figure below names the run that made it. Top figures com
 | Tile utilization and aspect | 54%, 1.5:1 | 49.7% (4,730 of 9,514 um2 core), 1.486 (121.608 x 81.810 um die) | `build/s-tile-pass` |
 | Tile slack after placement | >= -59 ps | -14.6 ps | runs/tile_route_1.rst |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
-| Top insertion, pin to any flop | <= 595 ps | top registers 702 to 883 ps, tile clock pins about 620 to 680 ps plus 143.5 ps inside the tile, at SS after the clock tree (placement parasitics) | runs/top_route_3.rst |
-| Top setup after the clock tree, SS | slack >= 0 | -137.0 ps on `fill_ready` alone, hold repaired (6,904 buffers) | runs/top_route_3.rst |
+| Top insertion, pin to any flop | <= 595 ps | top registers 714 to 862 ps, tile clock pins 622 to 692 ps plus 143.5 ps inside the tile, at SS after the clock tree (placement parasitics) | runs/top_route_3.rst, build 4 |
+| Top setup, SS | slack >= 0 | -242.3 ps after the tree (26 endpoints), -248.6 ps with global-route parasitics (800 endpoints); hold repaired after the tree (5,319 buffers) | runs/top_route_3.rst, build 4 |
 | Top routability | no overflow | 0 overflow in global routing with the 22 um band channel (142,764 before iterations and no convergence without it); detailed routing not finished | runs/top_route_3.rst |
-| Skew across the block, flat | <= 100 ps | not measured (top not routed); the top's registers alone spread over 181 ps | runs/top_route_3.rst |
+| Skew across the block, flat | <= 100 ps | not measured (top not routed); the top's registers alone spread over 148 ps | runs/top_route_3.rst, build 4 |
 | Top static IR drop | <= 1.5% | not measured | |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
 | Tile interval | 64 cycles | 64 cycles | tile bench, `test=interval` |

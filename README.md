@@ -44,8 +44,8 @@ RTL is not frozen. Each figure below names the run that made it. Top figures com
 | Top static IR drop | <= 1.5% | not measured | |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
 | Tile interval | 64 cycles | 64 cycles | tile bench, `test=interval` |
-| Channels between tiles | <= 12 um | 10.0 um | `make check-channels` on the placed top |
-| SLVT share | <= 32% per level | 0% of 34,613 routed tile cells, 0% of 42,161 placed top cells | `make check-vt-tile check-vt-top` on `6_final` (tile) and `3_place` (top, top_place_2) |
+| Channels between tiles | <= 12 um | 10.008 um in both rows | `make check-channels` on build 4's `4_cts` (runs/top_route_3.rst) |
+| SLVT share | <= 32% per level | 0% of 34,613 routed tile cells, 0% of 44,950 top cells after the tree | `make check-vt-tile check-vt-top` on the tile's `6_final` and build 4's `4_cts` |
 | Sliced register bits within one row | >= 95% on the routed tile | 100% (2,304 of 2,304) | `make tile-slice-figure` on the tile's `6_final` |
 | Tile cells | planned 25,000 | 33,194 after synthesis, 34,580 placed | `build/s-tile-pass` |
 | Top cells, own logic | planned 13,000 (bar 26,000) | 24,828 after synthesis | runs/top_route_2.rst |

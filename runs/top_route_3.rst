@@ -80,4 +80,7 @@ so the step wrote no database. The step now routes without the repair (``SKIP_IN
 routed top is left to be repaired by ECO. The ray lane's east copy sits halfway between ``ray_q`` and the east
 end, and both moved with the wider die, so its path is the first to read after routing.
 
-Not done in this run: detailed routing.
+The global route of build 4 was run again without the repair (the setting of commit ``ceb9b5e``) and again ended with
+no overflow. Detailed routing was started on it with 8 threads. Its first pass stood at 40% with 7,029 violations
+after 16 minutes (15 to 17 GB), and it had not finished when this record was written, so there is no routed top,
+GDS or sign-off run of the top yet.

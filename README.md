@@ -69,7 +69,8 @@ Closed:
   400 registers, and the clock gates on a trunk of their own (runs/top_route_2.rst, runs/top_route_3.rst).
 - Own checks with self-tests: scan shift through every chain (which also writes each level's chain file), four-state
   reset, SLVT share, channels, floorplan, flat timing and clock tree.
-- CI (`make ci`) passed from a clean clone of commit `b1dc533` in 24 minutes on this machine.
+- CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `494d651` in 29 minutes on this machine,
+  with a detailed route running beside it.
 
 Open:
 

@@ -123,9 +123,11 @@ export TOP_GRT_ROUNDS ?= 2
 # share of nets, by slack, that the last route keeps on low-resistance layers (global_route_final.tcl)
 export TOP_GRT_CRITICAL_NETS ?= 10
 
-# routed ECO, between fill and the final report (top-final in top.mk)
-# eco.tcl measures the routed and extracted top and repairs it only if slew, capacitance, setup
-# or hold misses. Setup repair is capped at a few passes, as at global route.
+# routed ECO, in the detailed route's session (detail_route_post.tcl)
+# The routed top is extracted and repaired only if slew, capacitance, setup or hold misses, and
+# the changed nets are routed again. Setup repair is capped at a few passes, as at global route.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route_post.tcl
+export TOP_ECO ?= 1
 export TOP_ECO_SETUP_MARGIN = 5
 export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_SETUP_PASSES ?= 5

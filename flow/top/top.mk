@@ -31,20 +31,7 @@ top-grt:
 top-route:
 	$(TOP_FLOW) route
 
-# With TOP_ECO = 1 the routed ECO (eco.tcl) runs between fill and the final report, and replaces
-# 6_1_fill.odb with the repaired top. The stamp written after it tells a filled database that
-# has been through the ECO from a new one, which has not. It is off: on the first routed top its
-# detailed route of the changed nets began with 227,522 violations at a tenth of the first pass
-# (runs/top_final_1.rst), so the top is repaired at global route instead (TOP_GRT_REPAIR).
-TOP_ECO ?= 0
-TOP_FILL_ODB = $(CURDIR)/$(TOP_RESULTS)/6_1_fill.odb
-TOP_ECO_STAMP = $(TOP_RESULTS)/6_eco.done
-
 top-final:
-	$(TOP_FLOW) $(TOP_FILL_ODB) $(CURDIR)/$(TOP_RESULTS)/6_1_fill.sdc
-	if [ "$(TOP_ECO)" = 1 ] && { [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_FILL_ODB) -nt $(TOP_ECO_STAMP) ]; }; then \
-		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && touch $(TOP_ECO_STAMP); \
-	fi
 	$(TOP_FLOW) finish
 
 # layout picture of a built stage, for the run records

@@ -6,7 +6,7 @@
 # setup (+6.1 ps, and 70 slew misses against 154) in a scratch session (runs/top_final_3.rst).
 estimate_parasitics -placement
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment M5-M7 0.10
+set_global_routing_layer_adjustment M5-M7 $::env(TOP_GRT_FINAL_UPPER_ADJUSTMENT)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -resistance_aware -critical_nets_percentage $::env(TOP_GRT_CRITICAL_NETS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)

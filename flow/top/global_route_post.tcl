@@ -82,5 +82,8 @@ for {set round 1} {$round <= $::env(TOP_GRT_ROUNDS)} {incr round} {
   top_grt_counts "round $round after its global route"
 }
 
+# The repaired placement is kept, so that the last route can be run again on its own
+# (make top-grt-final).
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 source $::env(TOP_FLOW_DIR)/global_route_final.tcl
 write_guides $::env(RESULTS_DIR)/route.guide

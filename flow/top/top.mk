@@ -9,7 +9,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = build/mhv_top/results/asap7/mhv_top/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-figure
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-grt-final top-route top-final top-figure
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -27,6 +27,10 @@ top-cts:
 # global route, where routability and timing are judged before detailed routing
 top-grt:
 	$(TOP_FLOW) grt
+
+# the last global route again, from the placement that the repair rounds left
+top-grt-final:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/global_route_final_session.tcl RUN_LOG_NAME_STEM=5_1_grt_final
 
 top-route:
 	$(TOP_FLOW) route

@@ -89,16 +89,20 @@ foreach name [instances_of $block fakeram_256x128] {
 
 # reorder window register files
 # Both sit at the west end of the band, one above the other, with their pins facing west
-# to the commit logic between them and the candidate and result pins. At 28.68 um from the
-# core edge each one holds a whole VDD and VSS pair of the band's M5 straps (5.4 um pitch);
-# further east a strap lands on its pin ends and loses its vias.
-set x [expr {(([$core xMin] + round(28.68 * $dbu)) / $track) * $track}]
+# to the commit logic between them and the candidate and result pins. At 34.104 um from the
+# core edge each one holds a whole VDD and VSS pair of the band's M5 straps (5.4 um pitch),
+# as it did at 28.68 um. Off that phase a strap lands on its pin ends and loses its vias.
+# Each one also straddles a VSS bump row and the VDD row above it (100 and 125 um, 150 and
+# 175 um), so that M8 straps of both rails cross it. Stacked 10 um apart at the band's middle,
+# rob_ram0 lay under a single VSS M8 strap and rob_ram1 under a single VDD one, and they
+# dropped 3.4% on VSS and 2.5% on VDD at sign-off.
+set x [expr {(([$core xMin] + round(34.104 * $dbu)) / $track) * $track}]
 set names [instances_of $block fakeregfile_64x64]
 set height [[[$block findInst [lindex $names 0]] getMaster] getHeight]
-set y [expr {(($band_middle - $height - round(5.0 * $dbu)) / $track) * $track}]
+set y [expr {(($band_middle - $height - round(10.4 * $dbu)) / $track) * $track}]
 foreach name $names {
   place_fixed $block $name $x $y R0
-  set y [expr {(($y + $height + round(10.0 * $dbu) + $track - 1) / $track) * $track}]
+  set y [expr {(($y + $height + round(26.0 * $dbu) + $track - 1) / $track) * $track}]
 }
 
 foreach inst [$block getInsts] {

@@ -42,6 +42,15 @@ foreach {layer core_origin} [list M8 [expr {double([$pdn_core yMin]) / $pdn_dbu}
   }
 }
 
+# a narrow strap of the other rail down the middle of each group of four
+# It gives the register files, which sit between a VDD row and a VSS row, an M8 strap of
+# each rail across them. pdngen drops such a strap at 0.5 um or wider, as it adds the
+# strap's own spacing to the 1 um its 1.6 um neighbours need.
+foreach {net centre} {VSS 25.0 VDD 50.0} {
+  add_pdn_stripe -grid top -layer M8 -width 0.48 -pitch $pdn_bump_pitch -nets $net \
+    -offset [format %.3f [expr {$centre - double([$pdn_core yMin]) / $pdn_dbu}]]
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -63,11 +72,18 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # first routed tops dropped 4.8% on VDD and 5.2% on VSS there (the worst point of the die).
 # The register files take a pair every 1.08 um, seven or eight in all, and the SRAMs, wider
 # and with the band's signals crossing them on M5, a pair every 2.7 um.
+# With the band's single M7 pair over them, the register files still dropped 2.5% on VDD and
+# 3.4% on VSS, nearly half of it on that M7 pair, so they take wider M5 straps and their own M7
+# straps, 0.544 um in pairs every 1.28 um, which cover all but three M7 tracks above them.
+# The band's M7 stops at their halo.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64} -halo {2 2 2 2}
-add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 define_pdn_grid -name srams -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeram_256x128} -halo {2 2 2 2}

@@ -30,6 +30,9 @@ top_final_3 (8)  top   global route 2  -186.8   -3,907    -33.1     0          -
 top_final_3 (8b) top   global route R  +6.1     0         -34.3     0          --     --         top_final_3.rst
 top_final_4 (9)  top   global route 1  -5.3     -14       -30.2     205        --     --         top_final_4.rst
 top_final_4 (8b) top   routed, GDS     -97.3    -291      -13.1     0          2      --         top_final_4.rst
+top_final_5 (10) top   global route 2  -264.0   -27,785   -30.4     229        --     --         top_final_5.rst
+top_final_5 (10) top   global route R  --       --        --        152        --     --         top_final_5.rst
+top_final_5 (10) top   global route R0 -60.4    -959      -7.1      0          --     --         top_final_5.rst
 ================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -46,3 +49,7 @@ hold is at FF, from sign-off (``build/s-tile-3``).
 
 Rows of ``top_final_4``: build 9's first repair round on the corrected global-route estimate, before its new route
 ended with the overflow shown, and build 8b at sign-off (``build/s-top-8b``, hold at FF).
+
+Rows of ``top_final_5``: build 10's route after its second repair round (which may end with overflow), its last
+route with the upper layers at an adjustment of 0.10, which stopped on its overflow, and the same route with every
+M5 to M7 track (global route R0, commit ``26e65c6``).

@@ -23,8 +23,11 @@ at SS, and DRC, LVS, IR and the scan check were not run on it. The last whole `s
 runs/top_final_3.rst). Since then the fill path holds three beats and meets the fill rate that the specification
 states (commit `495d267`), the global route estimates the clock trunk as the extraction does (`d91a772`), and a
 clock gate whose registers are spread over the band is copied for each column (`b6ffa60`). Build 10, at these
-commits, has passed the clock tree and was in global routing when this README was written. The RTL is not frozen.
-Each figure below names the run that made it; the figures are from commit `b6ffa60` and earlier.
+commits, ended its last global route without overflow at setup -60.4 ps and hold -7.1 ps once that route got every
+M5 to M7 track (`26e65c6`), and was in detailed routing, with the routed ECO in the same session (`1fdf509`), when
+this README was written (runs/top_final_5.rst). Build 11 adds the register files' new place and grid for the
+static drop (`7540e78`) and was in global routing. The RTL is not frozen. Each figure below names the run
+that made it; the figures are from commit `26e65c6` and earlier.
 
 ## Targets and results
 
@@ -108,8 +111,12 @@ Closed:
 - A clock gate whose registers the placer spreads over the band is copied for each column (build 10's tree).
 - The resistance-aware last route at sign-off: setup -97.3 ps on 23 endpoints and hold -13.1 ps at FF on build 8b,
   against -229.4 ps and -96.7 ps on build 8g (`build/s-top-8b`).
-- CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `479596e` with an empty HOME in 11 minutes
-  on this machine, with the top's global route and flat timing going beside it.
+- The top's last global route ends without overflow on build 10 with every M5 to M7 track (setup -60.4 ps, hold
+  -7.1 ps, commit `26e65c6`); with the platform's 0.10 adjustment it had stopped with 152 overflow over the SRAMs
+  beside the middle gap. The repaired placement is kept ahead of that route, and `make top-grt-final` runs it
+  again on its own.
+- CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `26e65c6` with an empty HOME in 13 minutes
+  on this machine, with the top's global route going beside it.
 
 Open:
 
@@ -119,17 +126,29 @@ Open:
   (`build/s-top-8b`). Its detailed route left 2 violations (an M4 short between the H-tree net
   `clock_h1_west_2_clk` and the VSS pin of a transform SRAM). DRC, LVS, IR and the scan check were not run on it;
   its flat timing check was running at this commit.
-  Build 10 carries the corrected clock estimate, a 25 ps hold margin at global route and the copied clock gates,
-  and was in global routing at this commit; build 9, with the estimate alone, stopped in its first repair round's
-  route with an overflow of 205, which the rounds now allow (runs/top_final_4.rst).
-- The routed ECO of the top (`flow/top/eco.tcl`, `TOP_ECO = 1`) repairs in minutes on extracted parasitics, but
-  its detailed route of the changed nets started at 227,522 violations on the first routed top, so it is off.
+  Build 10 carries the corrected clock estimate, a 25 ps hold margin at global route and the copied clock gates;
+  its last global route gives setup -60.4 ps (TNS -959 ps), hold -7.1 ps and 80 slew misses on the route's
+  estimate, and it was in detailed routing at this commit. Build 9, with the estimate alone, stopped in its first
+  repair round's route with an overflow of 205, which the rounds now allow (runs/top_final_4.rst).
+- The routed ECO of the top now runs in the detailed route's session (`flow/top/detail_route_post.tcl`,
+  `TOP_ECO = 1`, commit `1fdf509`). Run in a session of its own on build 8b, its repairs met setup (+5.1 ps) and
+  hold (+5.2 ps) on the flow's extraction in a minute, but the detailed router then routed every net again over
+  the kept wires (1.5 million violations a third into its first pass), so it was stopped (runs/top_final_5.rst).
+  Build 10 is its first run in the route's session.
 - Static IR drop: 2.54% (VDD) and 3.41% (VSS) against 1.5% on build 8g, still at the reorder-buffer register
   files. A scratch study put about half of it on the single M7 strap pair over each register file; its best grid
   (register-file M7 straps, wider M5, an M8 strap of the other rail in each bump row) would scale to about 2.2%,
-  so the register files also need to sit nearer a VSS bump row (runs/top_final_4.rst). Neither change is made.
+  so the register files also need to sit nearer a VSS bump row (runs/top_final_4.rst). Commit `7540e78` makes both
+  changes: each register file now spans a VSS bump row and the VDD row above it, with that grid, which read 0.67%
+  in the same study (about 1.2% at sign-off's scale). The study's worst point then moves to cells east of the
+  vertex SRAM `u_vert_ram1` (1.42% in the study), where its ratio to sign-off is not known. Build 11 carries the
+  change; it is not routed, and its M7 straps take 128 of the 131 M7 tracks over each register file.
 - DRC: clean on the deck's 622 sampled windows of build 8g; the M6.W.3 and M7.W.3 shapes of build 7 are gone with the trunk's new rule. The pending drc row is still in place, so sign-off reports it as stale.
-- The insertion delay is over the 595 ps limit and the flat skew over 100 ps (figures in the table). The port
+- The insertion delay is over the 595 ps limit and the flat skew over 100 ps (figures in the table). On build 8b
+  the tile pins are reached at 635 ps against the plan's 400 ps: each trunk and H-tree stage of about 130 um takes
+  55 to 65 ps, and the extraction gives the trunk rule's 0.16 um wires the resistance of the minimum width (2,015
+  ohm on the 203 um net `clock_h1_west_1_clk` in sign-off's SS extraction), so the rule's width gains nothing
+  (runs/top_final_5.rst). The port
   registers' skew is met on build 8b (68.6 ps over the limit on 34 registers on build 8g), and the clock-pin slew
   reaches 179.2 ps at TT on 26 pins, at the load multiplexers' select registers (`build/s-top-8b`). Stage
   lengths of 100, 200 and 250 um did not lower the insertion (runs/top_route_5.rst).

@@ -47,7 +47,27 @@ overflow after 30 minutes::
    Total         24775377       3654222           14.75%             0 /  0 /  0
    global route final: 80 slew and 0 capacitance violations, setup -60.4 ps (TNS -959 ps), hold -7.1 ps
 
-Its detailed route, with the ECO below in the same session, started at 17:58 at 12 threads.
+Its detailed route (12 threads, with the ECO below to follow in the same session) did not converge:
+
+=========== ================ ================ ==================
+Pass        build 8b         build 10         build 10, M6 shorts
+=========== ================ ================ ==================
+0           29,802           44,685           --
+1           8,330            23,569           --
+2           6,057            22,851           3,645
+3           919              14,565           3,540
+4           303              12,735           3,504
+=========== ================ ================ ==================
+
+Build 8b's route, at the platform's adjustment, had 145 M6 shorts after pass 2, build 10's 3,645. Giving the global router
+every upper-layer track moved the congestion from the global route into the detailed route, which points to fewer
+usable M6 tracks than the global router counts; where the shorts lie was not read from the router's report in this
+stop. The setting goes back to the platform's 0.10, so that the last global route shows the congestion; the
+checkpoint and ``make top-grt-final`` stay. The cause lies in the demand: the overflow report names the transform
+write data, the vertex lanes' ``lane_next`` and the tile results ``done_t``, which cross the SRAM group on M6, the
+only horizontal layer above it. The transform SRAMs' pins face west, away from the fill entries east of the middle
+gap. Reducing that demand is a floorplan change (the SRAMs' orientation or the fill entries' place) that was not
+made in this stop.
 
 Routed ECO
 ----------

@@ -123,11 +123,11 @@ export TOP_GRT_ROUNDS ?= 2
 # share of nets, by slack, that the last route keeps on low-resistance layers (global_route_final.tcl)
 export TOP_GRT_CRITICAL_NETS ?= 10
 # layer adjustment of M5 to M7 in the last route
-# The repair rounds of builds 9 and 10 overflowed on M6 and M7 only, by one track on about 200
-# gcell edges over the SRAMs on either side of the middle gap, with the layers 19% and 3% used
-# overall. Those layers have few pin accesses, so the last route gives the detailed router all
-# their tracks.
-export TOP_GRT_FINAL_UPPER_ADJUSTMENT ?= 0.0
+# Build 10's last route overflowed by one track on about 150 gcell edges on M6 and M7 over the
+# SRAMs beside the middle gap. With every track given to the router (0.0) it ended without
+# overflow, and the detailed route then stood at 12,735 violations after five passes, 3,504 of
+# them M6 shorts, against 303 on build 8b. The platform's setting keeps that congestion visible.
+export TOP_GRT_FINAL_UPPER_ADJUSTMENT ?= 0.10
 
 # routed ECO, in the detailed route's session (detail_route_post.tcl)
 # The routed top is extracted and repaired only if slew, capacitance, setup or hold misses, and

@@ -23,9 +23,10 @@ at SS, and DRC, LVS, IR and the scan check were not run on it. The last whole `s
 runs/top_final_3.rst). Since then the fill path holds three beats and meets the fill rate that the specification
 states (commit `495d267`), the global route estimates the clock trunk as the extraction does (`d91a772`), and a
 clock gate whose registers are spread over the band is copied for each column (`b6ffa60`). Build 10, at these
-commits, ended its last global route without overflow at setup -60.4 ps and hold -7.1 ps once that route got every
-M5 to M7 track (`26e65c6`), and was in detailed routing, with the routed ECO in the same session (`1fdf509`), when
-this README was written (runs/top_final_5.rst). Build 11 adds the register files' new place and grid for the
+commits, is not routed: its last global route overflowed over the SRAM group, and with every M5 to M7 track
+given to that route (`26e65c6`, since taken back) it ended without overflow at setup -60.4 ps and hold -7.1 ps,
+but the detailed route then stood at 12,735 violations after five passes, against 303 on build 8b
+(runs/top_final_5.rst). The routed ECO now runs in the detailed route's session (`1fdf509`) and has not yet run. Build 11 adds the register files' new place and grid for the
 static drop (`7540e78`) and was in global routing. The RTL is not frozen. Each figure below names the run
 that made it; the figures are from commit `26e65c6` and earlier.
 
@@ -111,10 +112,8 @@ Closed:
 - A clock gate whose registers the placer spreads over the band is copied for each column (build 10's tree).
 - The resistance-aware last route at sign-off: setup -97.3 ps on 23 endpoints and hold -13.1 ps at FF on build 8b,
   against -229.4 ps and -96.7 ps on build 8g (`build/s-top-8b`).
-- The top's last global route ends without overflow on build 10 with every M5 to M7 track (setup -60.4 ps, hold
-  -7.1 ps, commit `26e65c6`); with the platform's 0.10 adjustment it had stopped with 152 overflow over the SRAMs
-  beside the middle gap. The repaired placement is kept ahead of that route, and `make top-grt-final` runs it
-  again on its own.
+- The repaired placement is kept ahead of the top's last global route, and `make top-grt-final` runs that route
+  again on its own (commit `26e65c6`).
 - CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `26e65c6` with an empty HOME in 13 minutes
   on this machine, with the top's global route going beside it.
 
@@ -126,10 +125,15 @@ Open:
   (`build/s-top-8b`). Its detailed route left 2 violations (an M4 short between the H-tree net
   `clock_h1_west_2_clk` and the VSS pin of a transform SRAM). DRC, LVS, IR and the scan check were not run on it;
   its flat timing check was running at this commit.
-  Build 10 carries the corrected clock estimate, a 25 ps hold margin at global route and the copied clock gates;
-  its last global route gives setup -60.4 ps (TNS -959 ps), hold -7.1 ps and 80 slew misses on the route's
-  estimate, and it was in detailed routing at this commit. Build 9, with the estimate alone, stopped in its first
-  repair round's route with an overflow of 205, which the rounds now allow (runs/top_final_4.rst).
+  Build 10 carries the corrected clock estimate, a 25 ps hold margin at global route and the copied clock gates.
+  Its last global route stopped with 152 overflow on M6 and M7 over the SRAMs beside the middle gap, where the
+  transform write data, the vertex lanes and the tile results cross the SRAM group on M6. With every upper-layer
+  track given to that route it ended without overflow (setup -60.4 ps, TNS -959 ps, hold -7.1 ps on the route's
+  estimate), and the detailed route then kept 12,735 violations after five passes (3,504 M6 shorts), so the
+  setting went back to the platform's. Reducing the demand over the SRAM group (the transform SRAMs face west,
+  away from the fill entries) is a floorplan change not yet made (runs/top_final_5.rst). Build 9, with the
+  estimate alone, stopped in its first repair round's route with an overflow of 205 at the same place
+  (runs/top_final_4.rst).
 - The routed ECO of the top now runs in the detailed route's session (`flow/top/detail_route_post.tcl`,
   `TOP_ECO = 1`, commit `1fdf509`). Run in a session of its own on build 8b, its repairs met setup (+5.1 ps) and
   hold (+5.2 ps) on the flow's extraction in a minute, but the detailed router then routed every net again over

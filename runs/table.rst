@@ -34,6 +34,7 @@ top_final_5 (10) top   global route 2  -264.0   -27,785   -30.4     229        -
 top_final_5 (10) top   global route R  --       --        --        152        --     --         top_final_5.rst
 top_final_5 (10) top   global route R0 -60.4    -959      -7.1      0          --     --         top_final_5.rst
 top_final_5 (10) top   detailed pass 4 --       --        --        0          12,735 --         top_final_5.rst
+top_final_5 (11) top   global route 2  -566.7   -9,807    -8.8      0          --     --         top_final_5.rst
 ================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -54,4 +55,4 @@ ended with the overflow shown, and build 8b at sign-off (``build/s-top-8b``, hol
 Rows of ``top_final_5``: build 10's route after its second repair round (which may end with overflow), its last
 route with the upper layers at an adjustment of 0.10, which stopped on its overflow, and the same route with every
 M5 to M7 track (global route R0, commit ``26e65c6``), whose detailed route is shown after its fifth pass (pass 4),
-where it was stopped.
+where it was stopped, and build 11's route after its second repair round (its last route did not end in this stop).

@@ -156,5 +156,17 @@ the 131 M7 tracks over each register file.
 Build 11 is build 10's netlist floorplanned, placed and routed globally at commit ``7540e78``
 (``build/mhv_top_11``); its register files stand at (35.184, 99.552) and (35.184, 153.552) um, and its grid
 step gave the same 327 missing M4 to M5 vias at the SRAMs as build 10 and none at the register files. Its tree put
-the top's 5,806 registers at 683.5 to 890.8 ps with 8,553 hold buffers (build 10: 712.0 to 895.0 ps, 7,629), and it was in global routing at the
-time of this record.
+the top's 5,806 registers at 683.5 to 890.8 ps with 8,553 hold buffers (build 10: 712.0 to 895.0 ps, 7,629). Its
+global route, at the flow of commit ``26e65c6`` (every upper-layer track in the last route):
+
+=========================================== ========= ============ ========= ========= ========
+Global route, build 11                      setup     TNS          hold FF   slew      overflow
+=========================================== ========= ============ ========= ========= ========
+round 1, after its new route                -677.1 ps -7,124 ps    -11.4 ps  184       0
+round 2, after its repairs (estimate)       -164.6 ps -1,083 ps    +25.0 ps  8         --
+round 2, after its new route                -566.7 ps -9,807 ps    -8.8 ps   115       0
+=========================================== ========= ============ ========= ========= ========
+
+Unlike build 10's, both rounds' routes ended without overflow. The last route was stopped in its tenth overflow
+iteration when this stop ended; the repaired placement ahead of it is kept (``5_1_grt_repaired.odb``), so
+``make top-grt-final`` can run it alone. The worst paths after the rounds were not read.

@@ -27,7 +27,7 @@ commits, is not routed: its last global route overflowed over the SRAM group, an
 given to that route (`26e65c6`, since taken back) it ended without overflow at setup -60.4 ps and hold -7.1 ps,
 but the detailed route then stood at 12,735 violations after five passes, against 303 on build 8b
 (runs/top_final_5.rst). The routed ECO now runs in the detailed route's session (`1fdf509`) and has not yet run. Build 11 adds the register files' new place and grid for the
-static drop (`7540e78`) and was in global routing. The RTL is not frozen. Each figure below names the run
+static drop (`7540e78`); its repair rounds routed without overflow, and its last global route was stopped unfinished. The RTL is not frozen. Each figure below names the run
 that made it; the figures are from commit `26e65c6` and earlier.
 
 ## Targets and results
@@ -114,7 +114,7 @@ Closed:
   against -229.4 ps and -96.7 ps on build 8g (`build/s-top-8b`).
 - The repaired placement is kept ahead of the top's last global route, and `make top-grt-final` runs that route
   again on its own (commit `26e65c6`).
-- CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `26e65c6` with an empty HOME in 13 minutes
+- CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `eae6d5c` with an empty HOME in 16 minutes
   on this machine, with the top's global route going beside it.
 
 Open:

@@ -60,16 +60,25 @@ foreach first {0 8} {
 set band_low [expr {$south_y + $tile_height}]
 set band_high $north_y
 set band_middle [expr {($band_low + $band_high) / 2}]
-set die_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
 # cache SRAMs
-# The six SRAMs are grouped at the middle of the band. The transform SRAMs sit west of the
-# middle with their pins facing west, the vertex SRAMs east of it facing east. Each one's
+# The six SRAMs are grouped at the middle of the band. The transform SRAMs sit west of a
+# middle gap with their pins facing west, the vertex SRAMs east of it facing east. Each one's
 # capture registers and lane go in the gap in front of its pin edge.
+# The middle gap lies over the channel between columns 3 and 4, where the fill pins enter
+# the band, and holds the fill path. The fill path drives one write bus west to the three
+# transform SRAMs (256 bits) and one east to the three vertex SRAMs (128 bits). With a 10 um
+# gap at the die's middle, the channel opened in front of the first vertex SRAM's capture
+# registers, the fill entries sat there, and the transform write bus crossed that SRAM on M6
+# to the 10 um gap: the last global route of build 10 stopped with 152 overflow on M6 and M7
+# in that gap (runs/top_final_5.rst). Over the channel the write buses leave the fill path
+# to each side, the transform bus over SRAMs 46.8 um high with 31 um of band above and
+# below them.
 set capture_gap [expr {round(20.0 * $dbu)}]
-set middle_gap [expr {round(10.0 * $dbu)}]
+set middle_gap [expr {round(20.0 * $dbu)}]
+set fill_channel_x [expr {([[[$block findInst u_tile3] getBBox] xMax] + [[[$block findInst u_tile4] getBBox] xMin]) / 2}]
 
-set x [expr {$die_middle - $middle_gap / 2}]
+set x [expr {$fill_channel_x - $middle_gap / 2}]
 foreach name [lreverse [instances_of $block fakeram7_64x256]] {
   set master [[$block findInst $name] getMaster]
   set x [expr {(($x - [$master getWidth]) / $track) * $track}]
@@ -78,7 +87,7 @@ foreach name [lreverse [instances_of $block fakeram7_64x256]] {
   set x [expr {$x - $capture_gap}]
 }
 
-set x [expr {$die_middle + $middle_gap / 2}]
+set x [expr {$fill_channel_x + $middle_gap / 2}]
 foreach name [instances_of $block fakeram_256x128] {
   set master [[$block findInst $name] getMaster]
   set x [expr {(($x + $track - 1) / $track) * $track}]

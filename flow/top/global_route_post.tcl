@@ -67,6 +67,13 @@ for {set round 1} {$round <= $::env(TOP_GRT_ROUNDS)} {incr round} {
   detailed_placement
   check_placement -verbose
 
+  # The last round's repairs go straight to the last route (global_route_final.tcl). That route
+  # starts from a cleared router and takes its slack from the placement estimate, so a route of
+  # the last round's own would be read by nothing but this log (47 minutes on build 12).
+  if {$round == $::env(TOP_GRT_ROUNDS)} {
+    break
+  }
+
   # a fresh global route of every net on the legalized placement
   # A global_route without -start_incremental starts from a cleared router, so the layer
   # adjustments of the first route are set again. A round's route only gives the next repair

@@ -258,7 +258,7 @@ did not converge at the SRAM group, so the band must hold a vertex SRAM with its
 the west end, west of the first tile column, where the commit logic and the register files use them. The band holds, from west to east, the
 candidate, result and commit logic with the two register files, then the dispatch controller with the six cache
 SRAMs at the middle of the band, each with its capture registers at its pin edge, and the gather chain along its
-length. The three transform SRAMs face west and the three vertex SRAMs east, on either side of a 20 um gap over
+length. The three transform SRAMs face west and the three vertex SRAMs east, on either side of a 40 um gap over
 the channel between the fourth and fifth tile columns, where the fill pins enter the band. The fill path lies in
 that gap and drives one write bus west to the transform SRAMs and one east to the vertex SRAMs. Each gather link lies between the two columns of its pair. Each of the seven lanes is registered twice, once for
 columns 0 to 3 and once for columns 4 to 7, and each copy lies halfway between its source and the far end of its

@@ -73,9 +73,12 @@ set band_middle [expr {($band_low + $band_high) / 2}]
 # to the 10 um gap: the last global route of build 10 stopped with 152 overflow on M6 and M7
 # in that gap (runs/top_final_5.rst). Over the channel the write buses leave the fill path
 # to each side, the transform bus over SRAMs 46.8 um high with 31 um of band above and
-# below them.
+# below them. At 20 um (build 12) the gap held the fill path's 821 registers and 3,000 of the
+# tree step's 5,680 hold buffers (on the fill entries' scan inputs and the SRAMs' write data),
+# and the global route overflowed at both its edges (runs/top_final_6.rst). Build 8, which
+# routed, had spread its hold buffers over about 120 um of the band. The gap is 40 um wide.
 set capture_gap [expr {round(20.0 * $dbu)}]
-set middle_gap [expr {round(20.0 * $dbu)}]
+set middle_gap [expr {round(40.0 * $dbu)}]
 set fill_channel_x [expr {([[[$block findInst u_tile3] getBBox] xMax] + [[[$block findInst u_tile4] getBBox] xMin]) / 2}]
 
 set x [expr {$fill_channel_x - $middle_gap / 2}]

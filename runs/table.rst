@@ -35,6 +35,8 @@ top_final_5 (10) top   global route R  --       --        --        152        -
 top_final_5 (10) top   global route R0 -60.4    -959      -7.1      0          --     --         top_final_5.rst
 top_final_5 (10) top   detailed pass 4 --       --        --        0          12,735 --         top_final_5.rst
 top_final_5 (11) top   global route 2  -566.7   -9,807    -8.8      0          --     --         top_final_5.rst
+top_final_6 (12) top   global route 1  -582.3   -54,156   -42.4     0          --     --         top_final_6.rst
+top_final_6 (12) top   global route 2  -840.6   -79,956   -0.2      304        --     --         top_final_6.rst
 ================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -56,3 +58,6 @@ Rows of ``top_final_5``: build 10's route after its second repair round (which m
 route with the upper layers at an adjustment of 0.10, which stopped on its overflow, and the same route with every
 M5 to M7 track (global route R0, commit ``26e65c6``), whose detailed route is shown after its fifth pass (pass 4),
 where it was stopped, and build 11's route after its second repair round (its last route did not end in this stop).
+
+Rows of ``top_final_6``: build 12's routes after its first and second repair rounds (the second may end with
+overflow); its last route had not ended when the record was written.

@@ -24,11 +24,14 @@ runs/top_final_3.rst). Since then the fill path holds three beats and meets the 
 states (commit `495d267`), the global route estimates the clock trunk as the extraction does (`d91a772`), and a
 clock gate whose registers are spread over the band is copied for each column (`b6ffa60`). Build 10, at these
 commits, is not routed: its last global route overflowed over the SRAM group, and with every M5 to M7 track
-given to that route (`26e65c6`, since taken back) it ended without overflow at setup -60.4 ps and hold -7.1 ps,
-but the detailed route then stood at 12,735 violations after five passes, against 303 on build 8b
-(runs/top_final_5.rst). The routed ECO now runs in the detailed route's session (`1fdf509`) and has not yet run. Build 11 adds the register files' new place and grid for the
-static drop (`7540e78`); its repair rounds routed without overflow, and its last global route was stopped unfinished. The RTL is not frozen. Each figure below names the run
-that made it; the figures are from commit `26e65c6` and earlier.
+given to that route (`26e65c6`, since taken back) the detailed route stood at 12,735 violations after five passes
+(runs/top_final_5.rst). Build 12 adds the register files' place and grid for the static drop (`7540e78`) and
+moves the cache SRAMs' middle gap over the fill pins' channel (`12b9a9e`); its second repair round's global route
+ended with 304 overflow at both edges of the 20 um gap, which held the fill path and 3,000 hold buffers
+(runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, had not ended at the last commit. Build 13 widens the gap to 40 um (`6c37b3d`) and was in
+placement and global routing at the last commit. The routed ECO runs in the detailed route's session (`1fdf509`)
+and has not yet run on a routed top. The RTL is not frozen. Each figure below names the run that made it; the
+figures are from commit `6c37b3d` and earlier.
 
 ## Targets and results
 
@@ -49,7 +52,7 @@ that made it; the figures are from commit `26e65c6` and earlier.
 | Top insertion, pin to any flop | <= 595 ps | 823.9 ps at SS, flat, routed, on build 8b (latest sink the register file 1 read clock); 998.9 ps on build 8g | `make check-clock-tree` on builds 8b and 8g (runs/top_final_4.rst) |
 | Top setup, SS | slack >= 0 | -97.3 ps core clock (`fill_data[60]` to a fill entry register), 23 endpoints, TNS -291.5 ps on build 8b; -229.4 ps on 500 endpoints on build 8g; fabric clock +705.1 ps (flat, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g; runs/top_final_4.rst |
 | Top hold | slack >= 0 | build 8b: SS met, -0.2 ps at TT (1 endpoint), -13.1 ps at FF (47 endpoints, register file write data); build 8g: -96.7 ps at FF; +16.1 ps inside the tiles (flat, SS, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g |
-| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin) | runs/top_final_3.rst, runs/top_final_4.rst |
+| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin); at the current RTL, 152 on build 10's last global route and 304 on build 12's second repair round's route, at the SRAM group | runs/top_final_3.rst to runs/top_final_6.rst |
 | Skew across the block, flat | <= 100 ps | 127.3 ps at SS on build 8b; 207.6 ps at SS, 181.6 ps at FF on build 8g | `make check-clock-tree` on builds 8b and 8g |
 | Top static IR drop | <= 1.5% | 2.54% VDD, 3.41% VSS, at the reorder-buffer register files (4.81% and 5.15% on build 7) | `build/s-top-8g` (runs/top_final_3.rst) |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
@@ -114,6 +117,8 @@ Closed:
   against -229.4 ps and -96.7 ps on build 8g (`build/s-top-8b`).
 - The repaired placement is kept ahead of the top's last global route, and `make top-grt-final` runs that route
   again on its own (commit `26e65c6`).
+- The last global repair round goes straight to the last route, which starts from a cleared router: the round's own
+  route took 1 h 49 min on build 12 and was read by nothing but the log (commit `541d306`).
 - CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `eae6d5c` with an empty HOME in 16 minutes
   on this machine, with the top's global route going beside it.
 
@@ -130,8 +135,13 @@ Open:
   transform write data, the vertex lanes and the tile results cross the SRAM group on M6. With every upper-layer
   track given to that route it ended without overflow (setup -60.4 ps, TNS -959 ps, hold -7.1 ps on the route's
   estimate), and the detailed route then kept 12,735 violations after five passes (3,504 M6 shorts), so the
-  setting went back to the platform's. Reducing the demand over the SRAM group (the transform SRAMs face west,
-  away from the fill entries) is a floorplan change not yet made (runs/top_final_5.rst). Build 9, with the
+  setting went back to the platform's (runs/top_final_5.rst). Build 12 puts the SRAMs' middle gap over the fill
+  pins' channel, so that the fill path sits between the two SRAM groups (`12b9a9e`). Its placement estimate improved
+  (TNS -3,779 ps against -21,100 ps after the tree), but its second round's global route ended with 304 overflow
+  at both edges of the 20 um gap, where the fill path's 821 registers and 3,000 of the tree step's hold buffers (on
+  the fill entries' scan inputs and the SRAMs' write data) sat (runs/top_final_6.rst). Build 13 widens the gap to
+  40 um (`6c37b3d`). Chains ordered so that a hop stays behind one clock gate would remove most of those scan-input
+  buffers; that change is not made. Build 9, with the
   estimate alone, stopped in its first repair round's route with an overflow of 205 at the same place
   (runs/top_final_4.rst).
 - The routed ECO of the top now runs in the detailed route's session (`flow/top/detail_route_post.tcl`,
@@ -145,8 +155,8 @@ Open:
   so the register files also need to sit nearer a VSS bump row (runs/top_final_4.rst). Commit `7540e78` makes both
   changes: each register file now spans a VSS bump row and the VDD row above it, with that grid, which read 0.67%
   in the same study (about 1.2% at sign-off's scale). The study's worst point then moves to cells east of the
-  vertex SRAM `u_vert_ram1` (1.42% in the study), where its ratio to sign-off is not known. Build 11 carries the
-  change; it is not routed, and its M7 straps take 128 of the 131 M7 tracks over each register file.
+  vertex SRAM `u_vert_ram1` (1.42% in the study), where its ratio to sign-off is not known. Builds 11 to 13 carry the
+  change; none is routed, and its M7 straps take 128 of the 131 M7 tracks over each register file.
 - DRC: clean on the deck's 622 sampled windows of build 8g; the M6.W.3 and M7.W.3 shapes of build 7 are gone with the trunk's new rule. The pending drc row is still in place, so sign-off reports it as stale.
 - The insertion delay is over the 595 ps limit and the flat skew over 100 ps (figures in the table). On build 8b
   the tile pins are reached at 635 ps against the plan's 400 ps: each trunk and H-tree stage of about 130 um takes
@@ -167,7 +177,7 @@ Open:
 - RTL freeze is not declared: the top's routing has called for RTL changes (three were made for it: the lane
   selection, the gather's column words and the judge register), and the top does not yet meet setup on a routed
   build. Whether the remaining long paths need RTL changes (such as a pipeline stage on the dispatch start to the
-  far columns) waits on a routed build at commit `495d267` or later (build 10). The fill path change of
+  far columns) waits on a routed build at commit `495d267` or later (builds 10 to 13). The fill path change of
   `495d267` came from a failing test (`test=fill_rate`).
 - A schedule for three FMA pipelines is not generated. The RTL takes N_FMA = 3, but the ROM supports only 2, which
   is the planned and built configuration.

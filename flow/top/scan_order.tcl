@@ -23,6 +23,20 @@ proc clock_port {net} {
 # Columns hold equal counts and alternate north and south, starting north from the
 # south end of the west column. With an even count the chain also ends at the south
 # end, so both ends face the south edge, where the port pair lies below them.
+# Within a column the flops behind one clock gate follow each other, each group in the
+# column's direction, and the groups in the order in which the column first meets them. A
+# hop between two clock gates' trees carries their difference in insertion delay as a hold
+# requirement: with the flops in plain y order, neighbouring fill entry registers of
+# different entries followed each other, and the tree step's hold repair put 1,077 buffers
+# on the fill entries' scan inputs on build 12 and 1,291 on build 13 (runs/top_final_6.rst).
+proc clock_group {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$clock getNet] getName]
+}
+
 proc serpentine {flops} {
   set placed {}
   foreach inst $flops {
@@ -39,8 +53,12 @@ proc serpentine {flops} {
     if {$column % 2 == 1} {
       set members [lreverse $members]
     }
+    set groups [dict create]
     foreach member $members {
-      lappend order [lindex $member 2]
+      dict lappend groups [clock_group [lindex $member 2]] [lindex $member 2]
+    }
+    dict for {group insts} $groups {
+      lappend order {*}$insts
     }
   }
   return $order

@@ -324,7 +324,9 @@ Scan
 Every flip-flop except the synchronizers is a scan flop. Each tile has two chains, and the top brings each to its
 own port pair, beside three core-domain chains of the top and one fabric-domain chain (36 chains in all). Chains
 never mix clock domains. Scan flops are swapped and stitched by the project's own script on the database, since
-the flow's scan replacement does not work on ASAP7.
+the flow's scan replacement does not work on ASAP7. The top's chains are ordered again after global placement, as a
+serpentine over the band, with the flops behind one clock gate kept together within each column, so that few hops
+run between two gates' trees.
 
 Sizes and margins
 -----------------

@@ -101,8 +101,23 @@ behind its own clock gate, follow each other on a chain. Build 8, which routed, 
 x 480 to 600 um (1,089, 448 and 1,731 in the three bins) and 1,234 at x 360 to 400 um. So the gap held the fill
 path's 821 registers, its write multiplexers and 3,000 hold buffers in 20 um, and both its edges overflowed.
 
-Commit ``6c37b3d`` widens the gap to 40 um; build 13 runs on it (same netlist, floorplan to global route). Chains
-ordered so that a hop stays behind one clock gate would remove most of the scan-input buffers; that is not made.
+Commit ``6c37b3d`` widens the gap to 40 um; build 13 runs on it (same netlist, floorplan to global route). Its
+tree put the top's registers at 693.9 to 914.1 ps and its hold repair added 8,794 buffers, 4,572 of them at x 560
+to 600 um (the gap is now x 561.2 to 601.2 um); 1,291 of those end at the fill entries' scan inputs and 352 at
+``u_vert_ram0``'s write data. The wider gap did not spread the buffers: their number follows the hold requirement,
+not the room. Build 13's global route was still running at the last commit.
+
+Scan order
+----------
+
+The scan inputs need the buffers because a chain hop between two clock gates' trees carries the difference of
+their insertion delays as a hold requirement. The chains were ordered in plain y order within each serpentine
+column, so the fill entries' registers, three gates of 266 each placed together, alternated between gates. Commit
+``cd9a6d9`` keeps the flops behind one clock gate together within each column (``flow/top/scan_order.tcl``). On
+build 12's global placement (``3_3_place_gp.odb``, scratch session that reorders without writing) the top's core
+chains change clock net 53, 14 and 57 times instead of 507, 113 and 685, with 12,445, 2,806 and 14,465 um of
+chain instead of 11,378, 2,615 and 11,865 um; the fabric chain (71 flops, one clock net) is unchanged. Build 14
+runs on it (same netlist, 40 um gap, floorplan to global route).
 
 Flow change
 -----------

@@ -28,10 +28,11 @@ given to that route (`26e65c6`, since taken back) the detailed route stood at 12
 (runs/top_final_5.rst). Build 12 adds the register files' place and grid for the static drop (`7540e78`) and
 moves the cache SRAMs' middle gap over the fill pins' channel (`12b9a9e`); its second repair round's global route
 ended with 304 overflow at both edges of the 20 um gap, which held the fill path and 3,000 hold buffers
-(runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, had not ended at the last commit. Build 13 widens the gap to 40 um (`6c37b3d`) and was in
-placement and global routing at the last commit. The routed ECO runs in the detailed route's session (`1fdf509`)
+(runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, had not ended at the last commit. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
+the hold buffers there, and build 14 orders the scan chains by clock gate within each column (`cd9a6d9`) to
+remove most of them; both were running at the last commit. The routed ECO runs in the detailed route's session (`1fdf509`)
 and has not yet run on a routed top. The RTL is not frozen. Each figure below names the run that made it; the
-figures are from commit `6c37b3d` and earlier.
+figures are from commit `cd9a6d9` and earlier.
 
 ## Targets and results
 
@@ -140,8 +141,10 @@ Open:
   (TNS -3,779 ps against -21,100 ps after the tree), but its second round's global route ended with 304 overflow
   at both edges of the 20 um gap, where the fill path's 821 registers and 3,000 of the tree step's hold buffers (on
   the fill entries' scan inputs and the SRAMs' write data) sat (runs/top_final_6.rst). Build 13 widens the gap to
-  40 um (`6c37b3d`). Chains ordered so that a hop stays behind one clock gate would remove most of those scan-input
-  buffers; that change is not made. Build 9, with the
+  40 um (`6c37b3d`); its tree step then added 8,794 hold buffers, 4,572 of them in and around the gap, so the room
+  does not set their number. They serve chain hops between clock gates' trees: commit `cd9a6d9` keeps the flops
+  behind one clock gate together within each serpentine column, which on build 12's placement cuts the top's
+  chains' changes of clock net from 1,305 to 124 for 7 to 22% more chain length. Build 14 runs on it. Build 9, with the
   estimate alone, stopped in its first repair round's route with an overflow of 205 at the same place
   (runs/top_final_4.rst).
 - The routed ECO of the top now runs in the detailed route's session (`flow/top/detail_route_post.tcl`,

@@ -126,3 +126,21 @@ The second round's own route took 1 h 49 min and is read by nothing but the log:
 (``global_route_final.tcl``) starts from a cleared router and takes its slack from the placement estimate.
 Commit ``541d306`` leaves it out, so the last round's repairs go straight to the last route. Build 12 still ran
 it, as it had started before that commit.
+
+Routed ECO, dry run
+-------------------
+
+``flow/top/detail_route_post.tcl`` had not run since it moved into the detailed route's session. A scratch session
+loaded build 8b's routed database (``5_2_route.odb``), replaced ``detailed_route`` by a stub and sourced the script
+from inside a procedure, as the flow's step hook does. It wrote the database, extracted, and repaired on the flow's
+extraction::
+
+   top eco before: 30 slew and 0 capacitance violations, setup -94.8 ps (TNS -277 ps), hold -13.7 ps
+   top eco after setup repair: 7 slew and 0 capacitance violations, setup 5.0 ps (TNS 0 ps), hold -13.7 ps
+   top eco after hold repair: 7 slew and 0 capacitance violations, setup 5.0 ps (TNS 0 ps), hold 5.0 ps
+   top eco: 211 cells new, resized or moved, 235 wires removed
+
+It then routed the changed nets globally and extracted again; its last line (hold -18.9 ps) is from a design whose
+235 changed nets had no detailed wires, so it says nothing about the ECO's result. The run shows that the script
+runs through without an error; the ECO inside a real detailed route has not run.
+

@@ -151,7 +151,8 @@ Open:
   `TOP_ECO = 1`, commit `1fdf509`). Run in a session of its own on build 8b, its repairs met setup (+5.1 ps) and
   hold (+5.2 ps) on the flow's extraction in a minute, but the detailed router then routed every net again over
   the kept wires (1.5 million violations a third into its first pass), so it was stopped (runs/top_final_5.rst).
-  Build 10 is its first run in the route's session.
+  A dry run on build 8b's routed database with the detailed router stubbed went through without an error
+  (runs/top_final_6.rst); no top has yet been routed with it.
 - Static IR drop: 2.54% (VDD) and 3.41% (VSS) against 1.5% on build 8g, still at the reorder-buffer register
   files. A scratch study put about half of it on the single M7 strap pair over each register file; its best grid
   (register-file M7 straps, wider M5, an M8 strap of the other rail in each bump row) would scale to about 2.2%,

@@ -120,8 +120,9 @@ Closed:
   again on its own (commit `26e65c6`).
 - The last global repair round goes straight to the last route, which starts from a cleared router: the round's own
   route took 1 h 49 min on build 12 and was read by nothing but the log (commit `541d306`).
-- CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `eae6d5c` with an empty HOME in 16 minutes
-  on this machine, with the top's global route going beside it.
+- CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `ce44158` and `01b6755` with an empty
+  HOME in 13 minutes each on this machine, beside three top runs; its `signoff` run of the top's mutants (1.6d)
+  again caught 25 of 30.
 
 Open:
 

@@ -37,6 +37,7 @@ top_final_5 (10) top   detailed pass 4 --       --        --        0          1
 top_final_5 (11) top   global route 2  -566.7   -9,807    -8.8      0          --     --         top_final_5.rst
 top_final_6 (12) top   global route 1  -582.3   -54,156   -42.4     0          --     --         top_final_6.rst
 top_final_6 (12) top   global route 2  -840.6   -79,956   -0.2      304        --     --         top_final_6.rst
+top_final_6 (12) top   global route R  --       --        --        197        --     --         top_final_6.rst
 ================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -60,4 +61,4 @@ M5 to M7 track (global route R0, commit ``26e65c6``), whose detailed route is sh
 where it was stopped, and build 11's route after its second repair round (its last route did not end in this stop).
 
 Rows of ``top_final_6``: build 12's routes after its first and second repair rounds (the second may end with
-overflow); its last route had not ended when the record was written.
+overflow), and its last route, which stopped on its overflow.

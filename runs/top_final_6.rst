@@ -81,9 +81,16 @@ vertex SRAMs (x 681 um), against 1,481 and 1,587 at the corresponding lines of b
 M6 is free, so the 84 um wall leaves about 1,000 M6 tracks after the grid and the platform's 0.10 adjustment,
 plus M2, M4 and M6 in the two 13 um strips above and below it.
 
-The last route (resistance-aware, M5 to M7 at the platform's 0.10 adjustment) had gone through 29 extra iterations,
-taken the wide rule off ``clock_trunk_4_clk`` (GRT-0273) and started a second set of iterations when this record
-was written; its result is not in this record.
+The last route (resistance-aware, M5 to M7 at the platform's 0.10 adjustment) went through 29 extra iterations,
+took the wide rule off ``clock_trunk_4_clk`` again and ran a second set, then stopped the stage::
+
+   M6             3164033        659522           20.84%             1 /  1 / 80
+   M7             3187713        118633            3.72%             0 /  2 / 109
+   Total         23057431       4011971           17.40%             3 /  3 / 197
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its report ``congestion_final.rpt`` is byte for byte the second round's ``congestion_post_repair_2.rpt`` (the same 17 edges at the gap's edges and at ``u_vert_ram2``), so which route wrote those edges is not known. Build 10's last route at the same setting had stopped with 152. Build 12 has no routed database, and its
+detailed route did not start.
 
 Setup after the second route (-840.6 ps) is worse than build 10's (-264.0 ps): the round's repairs met -174.4 ps
 on their estimate, and the detours of an overflowing route then took it back. The first-route figures show the
@@ -118,6 +125,14 @@ build 12's global placement (``3_3_place_gp.odb``, scratch session that reorders
 chains change clock net 53, 14 and 57 times instead of 507, 113 and 685, with 12,445, 2,806 and 14,465 um of
 chain instead of 11,378, 2,615 and 11,865 um; the fabric chain (71 flops, one clock net) is unchanged. Build 14
 runs on it (same netlist, 40 um gap, floorplan to global route).
+
+Build 14's tree put the top's registers at 668.4 to 863.7 ps, and its hold repair added 4,931 buffers (build 12:
+5,680, build 13: 8,794). Of the 2,869 at x 560 to 600 um, 59 end at the fill entries' scan inputs (1,291 on
+build 13), 372 and 191 at the write data of ``u_vert_ram0`` and ``u_xform_ram2``. Traced upstream to the first
+cell that is not a hold buffer, 1,786 of them follow a synthesized gate, 815 a fill entry register's output and
+264 a repair buffer; which paths the gates lie on was not traced. At the west edge x 0 to 40 um holds 750
+(1,240 on build 13, where 592 of them end at the candidate entries' scan and data inputs). Build 14's global route was running at the last
+commit.
 
 Flow change
 -----------

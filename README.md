@@ -28,7 +28,7 @@ given to that route (`26e65c6`, since taken back) the detailed route stood at 12
 (runs/top_final_5.rst). Build 12 adds the register files' place and grid for the static drop (`7540e78`) and
 moves the cache SRAMs' middle gap over the fill pins' channel (`12b9a9e`); its second repair round's global route
 ended with 304 overflow at both edges of the 20 um gap, which held the fill path and 3,000 hold buffers
-(runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, had not ended at the last commit. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
+(runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, stopped with 197 overflow (M6 80, M7 109), so build 12 is not routed. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
 the hold buffers there, and build 14 orders the scan chains by clock gate within each column (`cd9a6d9`) to
 remove most of them; both were running at the last commit. The routed ECO runs in the detailed route's session (`1fdf509`)
 and has not yet run on a routed top. The RTL is not frozen. Each figure below names the run that made it; the
@@ -53,7 +53,7 @@ figures are from commit `cd9a6d9` and earlier.
 | Top insertion, pin to any flop | <= 595 ps | 823.9 ps at SS, flat, routed, on build 8b (latest sink the register file 1 read clock); 998.9 ps on build 8g | `make check-clock-tree` on builds 8b and 8g (runs/top_final_4.rst) |
 | Top setup, SS | slack >= 0 | -97.3 ps core clock (`fill_data[60]` to a fill entry register), 23 endpoints, TNS -291.5 ps on build 8b; -229.4 ps on 500 endpoints on build 8g; fabric clock +705.1 ps (flat, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g; runs/top_final_4.rst |
 | Top hold | slack >= 0 | build 8b: SS met, -0.2 ps at TT (1 endpoint), -13.1 ps at FF (47 endpoints, register file write data); build 8g: -96.7 ps at FF; +16.1 ps inside the tiles (flat, SS, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g |
-| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin); at the current RTL, 152 on build 10's last global route and 304 on build 12's second repair round's route, at the SRAM group | runs/top_final_3.rst to runs/top_final_6.rst |
+| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin); at the current RTL, 152 on build 10's last global route and 304 and 197 on build 12's second repair round's route and last route, at the SRAM group | runs/top_final_3.rst to runs/top_final_6.rst |
 | Skew across the block, flat | <= 100 ps | 127.3 ps at SS on build 8b; 207.6 ps at SS, 181.6 ps at FF on build 8g | `make check-clock-tree` on builds 8b and 8g |
 | Top static IR drop | <= 1.5% | 2.54% VDD, 3.41% VSS, at the reorder-buffer register files (4.81% and 5.15% on build 7) | `build/s-top-8g` (runs/top_final_3.rst) |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
@@ -145,7 +145,9 @@ Open:
   40 um (`6c37b3d`); its tree step then added 8,794 hold buffers, 4,572 of them in and around the gap, so the room
   does not set their number. They serve chain hops between clock gates' trees: commit `cd9a6d9` keeps the flops
   behind one clock gate together within each serpentine column, which on build 12's placement cuts the top's
-  chains' changes of clock net from 1,305 to 124 for 7 to 22% more chain length. Build 14 runs on it. Build 9, with the
+  chains' changes of clock net from 1,305 to 124 for 7 to 22% more chain length. On it, build 14's tree step
+  added 4,931 hold buffers, 59 of them on the fill entries' scan inputs (1,291 on build 13), and 2,869 still lie
+  around the gap; its global route was running at the last commit. Build 9, with the
   estimate alone, stopped in its first repair round's route with an overflow of 205 at the same place
   (runs/top_final_4.rst).
 - The routed ECO of the top now runs in the detailed route's session (`flow/top/detail_route_post.tcl`,

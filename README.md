@@ -30,7 +30,7 @@ moves the cache SRAMs' middle gap over the fill pins' channel (`12b9a9e`); its s
 ended with 304 overflow at both edges of the 20 um gap, which held the fill path and 3,000 hold buffers
 (runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, stopped with 197 overflow (M6 80, M7 109), so build 12 is not routed. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
 the hold buffers there, and build 14 orders the scan chains by clock gate within each column (`cd9a6d9`) to
-remove most of them; both were running at the last commit. The routed ECO runs in the detailed route's session (`1fdf509`)
+remove those on chain hops between clock gates; both were running at the last commit. The routed ECO runs in the detailed route's session (`1fdf509`)
 and has not yet run on a routed top. The RTL is not frozen. Each figure below names the run that made it; the
 figures are from commit `cd9a6d9` and earlier.
 
@@ -143,7 +143,7 @@ Open:
   at both edges of the 20 um gap, where the fill path's 821 registers and 3,000 of the tree step's hold buffers (on
   the fill entries' scan inputs and the SRAMs' write data) sat (runs/top_final_6.rst). Build 13 widens the gap to
   40 um (`6c37b3d`); its tree step then added 8,794 hold buffers, 4,572 of them in and around the gap, so the room
-  does not set their number. They serve chain hops between clock gates' trees: commit `cd9a6d9` keeps the flops
+  does not set their number. 1,291 of them serve chain hops between clock gates' trees: commit `cd9a6d9` keeps the flops
   behind one clock gate together within each serpentine column, which on build 12's placement cuts the top's
   chains' changes of clock net from 1,305 to 124 for 7 to 22% more chain length. On it, build 14's tree step
   added 4,931 hold buffers, 59 of them on the fill entries' scan inputs (1,291 on build 13), and 2,869 still lie

@@ -93,7 +93,7 @@ Its report ``congestion_final.rpt`` is byte for byte the second round's ``conges
 detailed route did not start.
 
 Setup after the second route (-840.6 ps) is worse than build 10's (-264.0 ps): the round's repairs met -174.4 ps
-on their estimate, and the detours of an overflowing route then took it back. The first-route figures show the
+on their estimate, and the route took it back; its worst paths were not read. The first-route figures show the
 same: the placement estimate is better than build 10's, the routed estimate worse.
 
 Hold buffers in the gap

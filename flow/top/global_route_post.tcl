@@ -8,6 +8,9 @@
 # Without any repair, global-route parasitics gave a worst setup slack of -565 ps, from long
 # wires at the fill pins, the reset synchronizer and the dispatch phase register.
 
+# The first route may have ended with overflow (global_route_pre.tcl); the routes below must not.
+set ::env(GLOBAL_ROUTE_ARGS) [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 top_estimate_global_route

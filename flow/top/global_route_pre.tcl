@@ -45,3 +45,15 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # database floorplanned with the platform's range is routed with the top's.
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 puts "global route: clock nets above the leaves on $::env(MIN_CLK_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+
+# first route
+# With the repair rounds on, the first route only gives the first round its parasitics, and the
+# last route (global_route_final.tcl) starts again from a cleared router and must end without
+# overflow. Build 13's first route ended with 179 (M6 146, M7 33, most of it in one gcell column
+# at an H-tree buffer beside 30 inverters of the gather stage) and stopped the stage before any
+# repair, so the first route may end with overflow here; global_route_post.tcl takes the option
+# off again.
+if {$::env(TOP_GRT_REPAIR)} {
+  set ::env(GLOBAL_ROUTE_ARGS) [concat $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+  puts "global route: the first route may end with overflow (repair rounds follow)"
+}

@@ -95,6 +95,12 @@ proc mean_arrival {pins} {
 # keeps the top's registers within a buffer of each other. Then each column's tiles, or
 # its taps, are delayed until the registers come the insertion delay after the tile clock
 # pins. A BUFx4 stage is about 30 ps here, so the tolerance is 20 ps.
+# A tap takes at most max_tap_delays of them. At six (build 14), the taps of the fill entry,
+# cache slot and dispatch gates, fed from the H-tree root, stopped 60 to 140 ps before the
+# latest at SS; at FF the fill entries' registers were clocked 157 ps before the vertex SRAM
+# that their write data reaches (placement estimate after the tree), and the tree's hold repair
+# put hundreds of buffers on those paths at the SRAMs' write-data pins.
+set max_tap_delays 12
 set ::delays 0
 proc delay_tap {tap} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[ord::get_db_block] findInst $tap] findITerm A] getNet] getName] \
@@ -114,7 +120,7 @@ dict for {tap pins} $group_pins {
 }
 dict for {tap pins} $group_pins {
   set added 0
-  while {$added < 6 && $latest - [mean_arrival $pins] > 20.0} {
+  while {$added < $max_tap_delays && $latest - [mean_arrival $pins] > 20.0} {
     delay_tap $tap
     incr added
   }

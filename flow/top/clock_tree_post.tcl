@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-# free register clock pins of the local trees, by column
+# free register clock pins of the local trees, by column, each with its tap
 set column_registers {}
 for {set column 0} {$column < 8} {incr column} {
   dict set column_registers $column {}
@@ -9,28 +9,36 @@ foreach group $::tap_groups {
   lassign $group tap column kind names
   if {$kind eq "free"} {
     foreach name $names {
-      dict lappend column_registers $column [[$block findInst $name] findITerm CLK]
+      dict lappend column_registers $column [list [[$block findInst $name] findITerm CLK] $tap]
     }
   }
 }
 
 # SRAM clock pins
-# Each one joins the net of the nearest register clock pin of its column's local tree, so
-# the SRAM is clocked with the capture registers at its pin edge.
+# Each one joins the root net of the local tree that holds the nearest register clock pin of its
+# column, so the SRAM is clocked a local tree's depth before the registers around it. On the leaf
+# net of that register (build 14, placement estimate after the tree), the fill entries' registers
+# were clocked at 408.9 ps at FF and the vertex SRAM u_vert_ram0 at 566.1 ps, 44.0 ps after its
+# leaf buffer, so a write-data path needed 187 ps for hold; the tree's hold repair put nine buffers
+# on one such path, and the first repair round at global route started at -103.3 ps, mostly on
+# u_xform_ram2's write data, and added 10,904 hold buffers. The write data had 161.9 ps of setup
+# slack at SS, and the paths from the SRAMs' read data gain what the write paths give up.
 foreach entry $::sram_clock_pins {
   lassign $entry name pin column
   set iterm [[$block findInst $name] findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   set best ""
-  foreach register [dict get $column_registers $column] {
+  foreach member [dict get $column_registers $column] {
+    lassign $member register tap
     lassign [$register getAvgXY] found register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$register getNet]]
+      set best [list $distance $tap]
     }
   }
-  $iterm connect [lindex $best 1]
-  puts "clock tree: $name/$pin on [[lindex $best 1] getName]"
+  set root [[[$block findInst [lindex $best 1]] findITerm Y] getNet]
+  $iterm connect $root
+  puts "clock tree: $name/$pin on [$root getName]"
 }
 
 # tile insertion delay

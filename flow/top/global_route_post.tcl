@@ -10,6 +10,10 @@
 
 # The first route may have ended with overflow (global_route_pre.tcl); the routes below must not.
 set ::env(GLOBAL_ROUTE_ARGS) [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+if {[info commands ::top_stock_global_route] ne ""} {
+  rename ::global_route {}
+  rename ::top_stock_global_route ::global_route
+}
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

@@ -53,7 +53,17 @@ puts "global route: clock nets above the leaves on $::env(MIN_CLK_ROUTING_LAYER)
 # at an H-tree buffer beside 30 inverters of the gather stage) and stopped the stage before any
 # repair, so the first route may end with overflow here; global_route_post.tcl takes the option
 # off again.
+# The flow follows the first route with an incremental route around its power recovery, which
+# checks the overflow again (build 15 stopped there with GRT-0116), so until global_route_post.tcl
+# the command adds the option to that route too.
 if {$::env(TOP_GRT_REPAIR)} {
   set ::env(GLOBAL_ROUTE_ARGS) [concat $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+  rename ::global_route ::top_stock_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::top_stock_global_route {*}$args]
+  }
   puts "global route: the first route may end with overflow (repair rounds follow)"
 }

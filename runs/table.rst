@@ -4,41 +4,47 @@ Runs
 Timing is at SS with the run's parasitics (placement estimate before routing, extracted after), in ps. Overflow is
 the global router's total, DRC the detailed router's count. Cell area is the standard-cell area without macros.
 
-================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
-Run              Level Stage reached   WNS      TNS       Hold WNS  Overflow   DRC    Cell area  Record
-================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
-tile_place_1     tile  global place    -54.9    -773      +14.4     185,244    --     4,770 um2  tile_place_1.rst
-top_place_1      top   global place    -473.6   --        -5        --         --     --         top_place_1.rst
-top_place_2      top   placement       -53.6    -54       +0.2      --         --     6,105 um2  top_place_2.rst
-top_route_1      top   global route    -102.3   -531      +8.0      138,100    --     6,675 um2  top_route_1.rst
-tile_final_1     tile  final, signed   +1.2     0         +5.2      0          0      4,730 um2  tile_final_1.rst
-top_route_2      top   global route    -89.5    -96       -44.5     186,797*   --     --         top_route_2.rst
-top_route_3 (3)  top   global route    -137.0   -137      +10.0     142,764*   --     --         top_route_3.rst
-top_route_3 (4)  top   global route    -242.3   -2,658    +10.0     0          --     --         top_route_3.rst
-tile_final_2     tile  final, signed   +6.1     0         +6.7      0          0      4,772 um2  tile_final_2.rst
-top_route_5 (5)  top   clock tree      +0.4     --        +10.0     --         --     --         top_route_5.rst
-top_route_5 (5s) top   global route    -716.6   -48,803   --        0          --     --         top_route_5.rst
-top_route_5 (5)  top   global route    -729.2   -53,809   -55.1     0          --     --         top_route_5.rst
-top_final_1      top   routed, GDS     -367.9   --        -96.8     0          0      --         top_final_1.rst
-top_final_2 (7)  top   global route    -344.9   -150,474  -69.1     0          --     --         top_final_2.rst
-top_final_2 (7)  top   routed, GDS     -301.1   -109,300  -49.3     0          0      6,414 um2  top_final_2.rst
-top_final_2 (7r) top   global route 1  -190.2   -26,986   -18.2     0          --     --         top_final_2.rst
-top_final_2 (7r) top   global route 2  -164.9   -26,609   -9.2      0          --     --         top_final_2.rst
-tile_final_3     tile  routed, GDS     +6.6     0         +5.4      --         0      4,764 um2  tile_final_3.rst
-top_final_3 (8)  top   global route    -429.4   -135,583  -153.0    0          --     --         top_final_3.rst
-top_final_3 (8)  top   global route 2  -186.8   -3,907    -33.1     0          --     --         top_final_3.rst
-top_final_3 (8b) top   global route R  +6.1     0         -34.3     0          --     --         top_final_3.rst
-top_final_4 (9)  top   global route 1  -5.3     -14       -30.2     205        --     --         top_final_4.rst
-top_final_4 (8b) top   routed, GDS     -97.3    -291      -13.1     0          2      --         top_final_4.rst
-top_final_5 (10) top   global route 2  -264.0   -27,785   -30.4     229        --     --         top_final_5.rst
-top_final_5 (10) top   global route R  --       --        --        152        --     --         top_final_5.rst
-top_final_5 (10) top   global route R0 -60.4    -959      -7.1      0          --     --         top_final_5.rst
-top_final_5 (10) top   detailed pass 4 --       --        --        0          12,735 --         top_final_5.rst
-top_final_5 (11) top   global route 2  -566.7   -9,807    -8.8      0          --     --         top_final_5.rst
-top_final_6 (12) top   global route 1  -582.3   -54,156   -42.4     0          --     --         top_final_6.rst
-top_final_6 (12) top   global route 2  -840.6   -79,956   -0.2      304        --     --         top_final_6.rst
-top_final_6 (12) top   global route R  --       --        --        197        --     --         top_final_6.rst
-================ ===== =============== ======== ========= ========= ========== ====== ========== =====================
+================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
+Run                Level Stage reached   WNS      TNS       Hold WNS  Overflow   DRC    Cell area  Record
+================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
+tile_place_1       tile  global place    -54.9    -773      +14.4     185,244    --     4,770 um2  tile_place_1.rst
+top_place_1        top   global place    -473.6   --        -5        --         --     --         top_place_1.rst
+top_place_2        top   placement       -53.6    -54       +0.2      --         --     6,105 um2  top_place_2.rst
+top_route_1        top   global route    -102.3   -531      +8.0      138,100    --     6,675 um2  top_route_1.rst
+tile_final_1       tile  final, signed   +1.2     0         +5.2      0          0      4,730 um2  tile_final_1.rst
+top_route_2        top   global route    -89.5    -96       -44.5     186,797*   --     --         top_route_2.rst
+top_route_3 (3)    top   global route    -137.0   -137      +10.0     142,764*   --     --         top_route_3.rst
+top_route_3 (4)    top   global route    -242.3   -2,658    +10.0     0          --     --         top_route_3.rst
+tile_final_2       tile  final, signed   +6.1     0         +6.7      0          0      4,772 um2  tile_final_2.rst
+top_route_5 (5)    top   clock tree      +0.4     --        +10.0     --         --     --         top_route_5.rst
+top_route_5 (5s)   top   global route    -716.6   -48,803   --        0          --     --         top_route_5.rst
+top_route_5 (5)    top   global route    -729.2   -53,809   -55.1     0          --     --         top_route_5.rst
+top_final_1        top   routed, GDS     -367.9   --        -96.8     0          0      --         top_final_1.rst
+top_final_2 (7)    top   global route    -344.9   -150,474  -69.1     0          --     --         top_final_2.rst
+top_final_2 (7)    top   routed, GDS     -301.1   -109,300  -49.3     0          0      6,414 um2  top_final_2.rst
+top_final_2 (7r)   top   global route 1  -190.2   -26,986   -18.2     0          --     --         top_final_2.rst
+top_final_2 (7r)   top   global route 2  -164.9   -26,609   -9.2      0          --     --         top_final_2.rst
+tile_final_3       tile  routed, GDS     +6.6     0         +5.4      --         0      4,764 um2  tile_final_3.rst
+top_final_3 (8)    top   global route    -429.4   -135,583  -153.0    0          --     --         top_final_3.rst
+top_final_3 (8)    top   global route 2  -186.8   -3,907    -33.1     0          --     --         top_final_3.rst
+top_final_3 (8b)   top   global route R  +6.1     0         -34.3     0          --     --         top_final_3.rst
+top_final_4 (9)    top   global route 1  -5.3     -14       -30.2     205        --     --         top_final_4.rst
+top_final_4 (8b)   top   routed, GDS     -97.3    -291      -13.1     0          2      --         top_final_4.rst
+top_final_5 (10)   top   global route 2  -264.0   -27,785   -30.4     229        --     --         top_final_5.rst
+top_final_5 (10)   top   global route R  --       --        --        152        --     --         top_final_5.rst
+top_final_5 (10)   top   global route R0 -60.4    -959      -7.1      0          --     --         top_final_5.rst
+top_final_5 (10)   top   detailed pass 4 --       --        --        0          12,735 --         top_final_5.rst
+top_final_5 (11)   top   global route 2  -566.7   -9,807    -8.8      0          --     --         top_final_5.rst
+top_final_6 (12)   top   global route 1  -582.3   -54,156   -42.4     0          --     --         top_final_6.rst
+top_final_6 (12)   top   global route 2  -840.6   -79,956   -0.2      304        --     --         top_final_6.rst
+top_final_6 (12)   top   global route R  --       --        --        197        --     --         top_final_6.rst
+top_final_7 (13)   top   global route 0  --       --        --        179        --     --         top_final_7.rst
+top_final_7 (14)   top   global route 0  -879.2   -67,426   -102.2    0          --     --         top_final_7.rst
+top_final_7 (14)   top   global route 1  -486.6   -54,995   -18.3     0          --     --         top_final_7.rst
+top_final_7 (14)   top   global route R  --       --        --        152        --     --         top_final_7.rst
+top_final_7 (14r1) top   global route R  -366.1   -4,979    +10.4     0          --     --         top_final_7.rst
+top_final_7 (15)   top   global route 0  --       --        --        161        --     --         top_final_7.rst
+================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
 of these rows is after the clock tree's repair, before global routing. Rows of ``top_route_5`` at global route
@@ -62,3 +68,7 @@ where it was stopped, and build 11's route after its second repair round (its la
 
 Rows of ``top_final_6``: build 12's routes after its first and second repair rounds (the second may end with
 overflow), and its last route, which stopped on its overflow.
+
+Rows of ``top_final_7``: the first global route before any repair (global route 0) of builds 13 to 15, build 14's
+route after its first repair round, and the last route of build 14 (two rounds) and build 14r1 (one round); hold
+is at FF on the route's estimate.

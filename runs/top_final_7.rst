@@ -1,0 +1,122 @@
+Top, builds 13 to 16: the clock of the fill entries and the SRAMs, and one repair round
+=======================================================================================
+
+Builds 13 to 16 are build 10's netlist (RTL ``495d267``) with the register files' place and grid of commit
+``7540e78``. Build 13 has the 40 um middle gap (commit ``6c37b3d``); build 14 adds the scan order by clock gate
+(commit ``cd9a6d9``); builds 15 and 16 are build 14's placement with the tree changes below. All ran with 8
+threads from the stage named; build 14r1's detailed route ran with 12. This record covers what their global routes
+gave, what the clock tree did to the SRAM write data, and the flow changes that followed.
+
+Build 13: the first route stopped the stage
+-------------------------------------------
+
+Build 13's first global route (before any repair, 38 minutes) went through all 30 extra iterations and stopped
+the stage with GRT-0116::
+
+   M6             3164033        623868           19.72%             2 /  0 / 146
+   M7             3187713         44008            1.38%             0 /  2 / 33
+   Total         23059614       3854086           16.71%             2 /  2 / 179
+
+Five of the ten edges in its report lie in one gcell column at x 710.8 um, y 135.1 to 137.9 um, each with the
+H-tree net ``clock_h2_4_1_clk`` and outputs of a group of about 30 inverters next to the gather stage's link
+registers (scratch census of ``5_1_grt-failed.odb``); the others are at x 680 um, y 100 um. Build 13 has no
+repaired or routed database.
+
+The first route only gives the first repair round its parasitics, and the last route starts again from a cleared
+router and must end without overflow. Commit ``3f6c843`` lets the first route end with overflow when repair rounds
+follow. Build 15 then stopped at the flow's incremental route around its power recovery, which checks the overflow
+again (GRT-0116 after a first route with 161), so commit ``3ceff23`` lets that route end with overflow too, until
+``global_route_post.tcl`` takes the option off for the routes that follow.
+
+Build 14: two rounds and one
+----------------------------
+
+Build 14's global route was stopped by the end of the previous stop during its first route and ran again from
+``4_cts.odb`` (commit ``62dcb2c``; its hook for the rounds changed to ``3f6c843`` during the first route, which
+changes nothing for a build without the first route's option). Build 14r1 is the same tree with one repair round
+(``TOP_GRT_ROUNDS`` = 1, commit ``3f6c843``), so that the repairs of the first round go straight to the last route.
+
+=============================================== ========= ============ ========= ======= ==========
+Global route, build 14                          setup     TNS          hold FF   slew    overflow
+=============================================== ========= ============ ========= ======= ==========
+first route, before repair                      -879.2    -67,426      -102.2    936     0
+round 1, after repair_design (estimate)         -379.5    -16,690      -103.3    66      --
+round 1, after setup repair (estimate)          -81.5     -919         -103.3    36      --
+round 1, after hold repair (estimate)           -81.5     -1,185       +24.1     35      --
+round 1, after its new route                    -486.6    -54,995      -18.3     389     0
+round 2, after its repairs (estimate)           -246.2    -4,312       +25.0     77      --
+last route, two rounds (build 14)               --        --           --        --      152
+last route, one round (build 14r1)              -366.1    -4,979       +10.4     150     0
+=============================================== ========= ============ ========= ======= ==========
+
+The first round's hold repair added 10,904 buffers to reach its 25 ps margin; its worst endpoints through the
+first 220 iterations were mostly the write data of ``u_xform_ram2`` (the log's iteration lines). The second round
+added 427 buffers for slew and 1,259 for hold, and the last route after it stopped with 152 overflow (M6 106, M7
+46) over ``u_vert_ram2`` (x 670 to 690 um, y 100 to 110 and 160 to 170 um, ``congestion_final.rpt``), as build
+12's had with 197. With one round the last route (resistance-aware, 45 minutes) ended without overflow::
+
+   M6             3164033        801919           25.34%             0 /  0 /  0
+   M7             3187713         60181            1.89%             0 /  0 /  0
+   Total         23059693       3676823           15.94%             0 /  0 /  0
+   global route final: 150 slew and 0 capacitance violations, setup -366.1 ps (TNS -4979 ps), hold 10.4 ps
+
+On that route's estimate (scratch timing session on ``5_1_grt.odb``) the worst setup endpoint is
+``u_vert_ram2``'s ``wd_in[89]`` at -366.1 ps, followed by the tiles' ``load_data`` (-160.9 ps at ``u_tile12``)
+and the interlock's ``stage_blocks_q`` registers (-138.7 ps); hold is +10.4 ps at FF (the dispatch stage's
+``ray_q``).
+
+Across the vertex SRAMs
+-----------------------
+
+Nets with pins on both sides of a vertical line through build 14r1's repaired placement
+(``5_1_grt_repaired.odb``, scratch count): 1,911 at x 685 um, over ``u_vert_ram2``, of which 1,535 are nets of
+repair buffers, 100 synthesis nets, 206 the tile result ports ``done_tag``, ``done_v``, ``done_u`` and ``done_t``,
+27 the vertex lanes' ``lane_next`` and 13 ``u_vert_ram2``'s read data; 1,006 at x 620 um, over ``u_vert_ram0``.
+Over a vertex SRAM only M6 runs east to west, and every overflow edge of builds 14 and 15 lies there. The
+buffered nets were not followed to their sources, so which buses the 1,535 carry is not known.
+
+The clock of the fill entries and the SRAMs
+-------------------------------------------
+
+A timing session on build 14's ``4_cts.odb`` (the flow's parasitics file, placement estimate) gives the hold path
+into ``u_vert_ram0``'s write data at FF::
+
+   u_caches.u_fill_in.g_entry[1].entry_q[155]$_DFF_P_/CLK        408.9 ps  (launch clock)
+   u_caches.u_vert_ram0.u_macro/wd_in[17]                          600.2 ps  (data, after 9 hold buffers)
+   u_caches.u_vert_ram0.u_macro/clk                               566.1 ps  (44.0 ps after its leaf buffer)
+   required 595.5 ps (50.0 ps library hold, 8.0 ps uncertainty, -28.6 ps reconvergence)   slack +4.7 ps
+
+so every write-data path from a fill entry needs 187 ps for hold. The fill entries' clock gates are fed from the
+H-tree root, and their taps stopped at the cap of six delay buffers: at SS their registers came at 754 to 756 ps,
+the cache slot gate's at 749 ps and the dispatch gate copies' at 675 and 690 ps, against 816 ps for the latest tap
+(the tree step's log). The SRAM clock pins were on the leaf net of the nearest free register.
+
+Commit ``a1a3fc3`` raises the cap to 12 delay buffers (build 15, the same placement): the taps reached 792 to 807
+ps, the top's registers lie from 775.9 to 889.2 ps (668.4 to 863.7 on build 14), and the tree's hold repair added
+4,284 buffers (4,931). Commit ``8b71a38`` puts each SRAM clock pin on the root net of the local tree that holds
+the nearest free register (build 16, on top of build 15): the registers lie from 776.0 to 847.4 ps and the hold
+repair added 2,871 buffers, 1,557 of them at x 560 to 600 um (2,869 on build 14); there, 218 end at
+``u_vert_ram0``'s write data, none at ``u_xform_ram2``'s (159 on build 15, scratch census) and 69 at the fill entries' scan inputs.
+On the same placement estimate:
+
+=================================== ============== ==============
+Worst slack (ps), placement est.    build 14       build 16
+=================================== ============== ==============
+hold into u_vert_ram0 wd_in, FF     +4.7           +10.5
+hold into u_xform_ram2 wd_in, FF    +9.1           +29.2
+setup into u_vert_ram0 wd_in, SS    +161.9         +193.4
+setup from u_vert_ram0 clk, SS      +84.1          +141.4
+=================================== ============== ==============
+
+(build 14's hold figures are after its own 4,931 hold buffers, build 16's after its 2,871). Build 15's first
+global route ended with 161 overflow (M6 108, M7 53) at x 680 to 687 um, y 107.7 um over ``u_vert_ram2``, and the
+stage stopped at the incremental route described above; build 16's first route ended without overflow and its
+global route was still running at the last commit of this record.
+
+Scratch timing sessions
+-----------------------
+
+The scratch script behind the placement-estimate figures of the previous record (``runs/top_final_6.rst``: -158.1
+ps and TNS -3,779 ps on build 12, -149.7 ps and -21,100 ps on build 10) sourced the platform's RC file after the
+flow had loaded the top's parasitics file, so its clock wires had the platform's clock estimate instead of M6.
+Those figures are not comparable with the ones above; this stop's sessions load only the flow's file.

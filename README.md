@@ -29,10 +29,15 @@ given to that route (`26e65c6`, since taken back) the detailed route stood at 12
 moves the cache SRAMs' middle gap over the fill pins' channel (`12b9a9e`); its second repair round's global route
 ended with 304 overflow at both edges of the 20 um gap, which held the fill path and 3,000 hold buffers
 (runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, stopped with 197 overflow (M6 80, M7 109), so build 12 is not routed. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
-the hold buffers there, and build 14 orders the scan chains by clock gate within each column (`cd9a6d9`) to
-remove those on chain hops between clock gates; both were running at the last commit. The routed ECO runs in the detailed route's session (`1fdf509`)
-and has not yet run on a routed top. The RTL is not frozen. Each figure below names the run that made it; the
-figures are from commit `cd9a6d9` and earlier.
+the hold buffers there, and its first global route stopped with 179 overflow. Build 14 orders the scan chains by
+clock gate within each column (`cd9a6d9`); with two repair rounds at global route its last route stopped with 152
+overflow over the vertex SRAMs, and with one round (build 14r1) it ended without overflow, at setup -366.1 ps and
+hold +10.4 ps on the route's estimate (runs/top_final_7.rst); build 14r1's detailed route, with the routed ECO in
+its session (`1fdf509`), was running at the last commit. Builds 15 and 16 change the tree: the clock gates' taps
+may take 12 delay buffers (`a1a3fc3`) and the SRAM clock pins sit on the root of a local tree (`8b71a38`), which
+took the tree step's hold buffers from 4,931 to 2,871; build 16's global route was running at the last commit.
+The RTL is not frozen. Each figure below names the run that made it; the figures are from commit `3ceff23` and
+earlier.
 
 ## Targets and results
 

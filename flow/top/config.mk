@@ -118,8 +118,11 @@ export TOP_GRT_SETUP_MARGIN ?= 50
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 10
 # Repair at global route, in rounds of repair and a new global route (see the hook).
+# One round: on build 14 the second round's repairs (427 slew and 1,259 hold buffers) took the last
+# route to 152 overflow over the vertex SRAMs, and build 12's to 197; with the first round's repairs
+# alone, build 14r1's last route ended without overflow (runs/top_final_7.rst).
 export TOP_GRT_REPAIR ?= 1
-export TOP_GRT_ROUNDS ?= 2
+export TOP_GRT_ROUNDS ?= 1
 # share of nets, by slack, that the last route keeps on low-resistance layers (global_route_final.tcl)
 export TOP_GRT_CRITICAL_NETS ?= 10
 # layer adjustment of M5 to M7 in the last route

@@ -110,8 +110,25 @@ setup from u_vert_ram0 clk, SS      +84.1          +141.4
 
 (build 14's hold figures are after its own 4,931 hold buffers, build 16's after its 2,871). Build 15's first
 global route ended with 161 overflow (M6 108, M7 53) at x 680 to 687 um, y 107.7 um over ``u_vert_ram2``, and the
-stage stopped at the incremental route described above; build 16's first route ended without overflow and its
-global route was still running at the last commit of this record.
+stage stopped at the incremental route described above. Build 16 (commit ``8b71a38``, one repair round) ran its
+global route through:
+
+=============================================== ========= ============ ========= ======= ==========
+Global route, build 16                          setup     TNS          hold FF   slew    overflow
+=============================================== ========= ============ ========= ======= ==========
+first route, before repair                      -789.1    -68,973      -95.4     934     0
+round 1, after setup repair (estimate)          -74.8     -844         -96.7     32      --
+round 1, after hold repair (estimate)           -74.8     -1,019       -10.9     31      --
+last route                                      -451.3    -3,077       -37.6     203     0
+=============================================== ========= ============ ========= ======= ==========
+
+Its hold repair stopped at -10.9 ps on ``u_caches.xform_addr_q[8]`` (RSZ-0064). The tool's own count of its
+buffers (134) does not match its iteration table, whose buffer column restarts several times; a census of the
+repaired database (``5_1_grt_repaired.odb``) finds 13,019 cells named ``hold*`` in the band, against 2,871 after
+the tree, and 15,830 on build 14r1. So the global route's estimate still asks for about 10,000 hold buffers with the
+SRAMs on the local tree roots: before repair it put hold at -96.7 ps (TNS -29,526 ps over 6,277 endpoints; build
+14: -103.3 ps, -32,104 ps); the repair's worst endpoints were the cache address registers and the interlock,
+whose hold the placement estimate after the tree had met with a 10 ps margin. Why the two estimates part by up to 100 ps on these groups was not traced.
 
 Scratch timing sessions
 -----------------------

@@ -123,6 +123,10 @@ export CAP_MARGIN ?= 10
 # alone, build 14r1's last route ended without overflow (runs/top_final_7.rst).
 export TOP_GRT_REPAIR ?= 1
 export TOP_GRT_ROUNDS ?= 1
+# The rounds keep the clock nets on the placement estimate (see the hook): on build 16 the first
+# route's estimate spread the cache registers' clocks over 121 ps (10th to 90th percentile, SS)
+# against 33 ps on the placement estimate, and its hold repair added about 10,000 buffers.
+export TOP_GRT_CLOCK_FROM_PLACEMENT ?= 1
 # share of nets, by slack, that the last route keeps on low-resistance layers (global_route_final.tcl)
 export TOP_GRT_CRITICAL_NETS ?= 10
 # layer adjustment of M5 to M7 in the last route

@@ -49,11 +49,62 @@ if {!$::env(TOP_GRT_REPAIR)} {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# Clock nets of the first route
+# On build 16 the first route's estimate put the trunk and H-tree stages at about 80 ps each at FF,
+# against 41 to 52 ps on the placement estimate after the tree and on the last route's estimate; the
+# first route's H-tree nets carried about 45% more capacitance and resistance than the last route's
+# (their SPEF totals), and at SS it put the cache registers' clocks 115 ps later on average, spread
+# over 121 ps from the 10th to the 90th percentile against 33 ps on the placement estimate. The round's
+# hold repair then added about 10,000 buffers (runs/top_final_7.rst). With
+# TOP_GRT_CLOCK_FROM_PLACEMENT = 1 the rounds read the route's parasitics for every net but the clock
+# nets, which keep the placement estimate.
+proc top_spef_without_clock_nets {from to} {
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+  foreach port {clk hclk} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      dict set clock_nets [[$bterm getNet] getName] 1
+    }
+  }
+  set in [open $from]
+  set out [open $to w]
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set skip [dict exists $clock_nets [lindex [split $line " "] 1]]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$skip && [string match {\*END*} $line]} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  if {$dropped == 0} {
+    error "global route: no clock net found in $from"
+  }
+  puts "global route: $dropped clock nets of [dict size $clock_nets] left on the placement estimate"
+}
+
 for {set round 1} {$round <= $::env(TOP_GRT_ROUNDS)} {incr round} {
   top_estimate_global_route -spef_file $::env(RESULTS_DIR)/5_1_grt_estimate.spef
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_1_grt_estimate_$corner.spef
+    set spef $::env(RESULTS_DIR)/5_1_grt_estimate_$corner.spef
+    if {$::env(TOP_GRT_CLOCK_FROM_PLACEMENT)} {
+      top_spef_without_clock_nets $spef $::env(RESULTS_DIR)/5_1_grt_estimate_signals_$corner.spef
+      set spef $::env(RESULTS_DIR)/5_1_grt_estimate_signals_$corner.spef
+    }
+    read_spef -corner $corner $spef
   }
   top_grt_counts "round $round on the parasitics read back"
   repair_design_helper

@@ -137,3 +137,65 @@ The scratch script behind the placement-estimate figures of the previous record 
 ps and TNS -3,779 ps on build 12, -149.7 ps and -21,100 ps on build 10) sourced the platform's RC file after the
 flow had loaded the top's parasitics file, so its clock wires had the platform's clock estimate instead of M6.
 Those figures are not comparable with the ones above; this stop's sessions load only the flow's file.
+
+The first route's clock
+-----------------------
+
+The first repair round reads the first route's estimate, written as SPEF and read back over the placement estimate
+(``5_1_grt_estimate_{slow,fast}.spef``). On build 16, a scratch timing session that reads those files over
+``4_cts.odb`` gives the hold path into ``u_caches.xform_addr_q[8]`` (the endpoint where the round's hold repair
+stopped) at FF as -89.3 ps; the same path on the placement estimate after the tree and on the last route's
+estimate (``5_1_grt.odb``) put each end's clock within 12 ps of the other:
+
+===================================== ============== ============== ==============
+FF arrival (ps)                       placement      first route    last route
+===================================== ============== ============== ==============
+stage clock_trunk_4                   41.4           80.3           42.7
+stage clock_h1_west_1                 42.8           82.2           47.0
+stage clock_h1_west_2                 46.6           81.5           48.4
+stage clock_h2_2_1                    48.1           80.8           51.5
+launch, u_caches.stage_inst_q[8]/CLK  457.8          513.5          468.9
+capture, xform_addr_q[8]/CLK          540.2          704.1          539.7
+===================================== ============== ============== ==============
+
+(the placement and first-route columns are before the round's hold buffers, the last-route column after them;
+the capture column's stages are those of the capture clock path.) On the first route each trunk and H-tree stage
+takes about 80 ps at FF, against 41 to 52 ps on the other two estimates, so on this path the register
+behind the H-tree comes 108 ps later, relative to the one behind the clock gate root, than on the placement
+estimate. The round's hold repair (about 10,000 buffers on builds 14r1 and 16) works on that estimate; how many of
+its buffers this difference accounts for was not counted. Why the first route gives those nets so much more delay
+than the last, which has the same clock layer range, was not found at this commit. The first route's H-tree nets
+carry about 45% more capacitance and resistance than the last route's (SPEF totals, FF: ``clock_h1_west_1_clk``
+37.5 fF and 3.10 kohm against 25.6 fF and 1.99 kohm, ``clock_trunk_3_clk`` 37.1 fF against 22.4 fF), so they take
+longer paths; the SPEF round trip itself changes nothing (the last route's estimate written and read back moved
+that path's slack by 2.8 ps). A scratch first route made resistance-aware like the last one, on the same
+``4_cts.odb``, gave the same picture (stages of 63 to 76 ps at FF, hold -103.3 ps) and ended with 174 overflow.
+
+Clock arrival at the top's register clock pins by unit (scratch sessions on build 16's ``4_cts.odb``, arrival of
+the late corner, ps):
+
+=============== ===== =========================== ===========================
+Unit            flops placement: mean (p10-p90)   first route: mean (p10-p90)
+=============== ===== =========================== ===========================
+u_caches        2,432 823.9 (803.9-837.3)         939.4 (889.3-1009.9)
+u_cand_in       704   791.7 (785.0-805.0)         902.4 (869.9-973.4)
+u_commit        1,014 799.5 (786.1-808.8)         926.6 (913.7-937.6)
+u_dispatch      896   802.3 (793.3-820.7)         914.3 (873.0-966.4)
+u_gather        548   825.4 (803.3-842.1)         941.8 (889.1-1003.9)
+=============== ===== =========================== ===========================
+
+The same census on the last route's estimate stopped with a crash of the session (signal 11), so it has no
+column here. Commit ``d9ea4be`` keeps the clock nets of the repair round on the placement estimate
+(``TOP_GRT_CLOCK_FROM_PLACEMENT`` = 1): the round drops the 1,063 clock nets from the first route's SPEF before
+reading it. Build 17 is build 16's tree with that change, from global route.
+
+Build 14r1: detailed route
+--------------------------
+
+Build 14r1's detailed route (12 threads, from its last global route, at commit ``3ceff23``; its detailed route's
+hook is the same as at ``3f6c843``) went from 33,782 violations
+after the first pass to 13,543, 11,798, 4,305, 3,093, 2,192, 1,946, 1,735, 1,394, 1,348, 1,050, 684 and 602 after
+the thirteenth. After the fifth pass, 1,969 of its 2,192 violations lay at x 550 to 600 um, y 120 to 160 um
+(``5_route_drc.rpt-5.rpt``), in the middle gap, where 6,686 of build 14r1's 15,830 hold buffers stand (census of
+``5_1_grt_repaired.odb`` in 40 um bins). Over the whole die, 1,264 of the 2,192 are end-of-line keep-outs and shorts
+on M2 to M4.

@@ -31,13 +31,18 @@ ended with 304 overflow at both edges of the 20 um gap, which held the fill path
 (runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, stopped with 197 overflow (M6 80, M7 109), so build 12 is not routed. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
 the hold buffers there, and its first global route stopped with 179 overflow. Build 14 orders the scan chains by
 clock gate within each column (`cd9a6d9`); with two repair rounds at global route its last route stopped with 152
-overflow over the vertex SRAMs, and with one round (build 14r1) it ended without overflow, at setup -366.1 ps and
-hold +10.4 ps on the route's estimate (runs/top_final_7.rst); build 14r1's detailed route, with the routed ECO in
-its session (`1fdf509`), was running at the last commit. Builds 15 and 16 change the tree: the clock gates' taps
-may take 12 delay buffers (`a1a3fc3`) and the SRAM clock pins sit on the root of a local tree (`8b71a38`), which
-took the tree step's hold buffers from 4,931 to 2,871; build 16's global route was running at the last commit.
-The RTL is not frozen. Each figure below names the run that made it; the figures are from commit `3ceff23` and
-earlier.
+overflow over the vertex SRAMs, and with one round (build 14r1, now the default, `b4fd995`) it ended without
+overflow, at setup -366.1 ps and hold +10.4 ps on the route's estimate (runs/top_final_7.rst). Build 14r1 is in
+detailed routing with the routed ECO in its session (`1fdf509`): 602 violations after 13 passes, most of them in
+the middle gap, where 6,686 of its 15,830 hold buffers stand. Builds 15 and 16 change the tree: the clock gates'
+taps may take 12 delay buffers (`a1a3fc3`) and the SRAM clock pins sit on the root of a local tree (`8b71a38`),
+which took the tree step's hold buffers from 4,931 to 2,871; build 16's last global route ended without overflow
+(setup -451.3 ps, hold -37.6 ps on its estimate), but its repair at global route again added about 10,000 hold
+buffers. That repair works on the first route's estimate of the clock, which makes each trunk and H-tree stage
+about 80 ps at FF against 41 to 52 ps on the placement and last-route estimates; commit `d9ea4be` keeps the clock nets
+of the repair round on the placement estimate, and build 17 (build 16's tree) was in global routing on it at the
+last commit. The RTL is not frozen. Each figure below names the run that made it; the figures are from commit
+`d9ea4be` and earlier.
 
 ## Targets and results
 
@@ -58,7 +63,7 @@ earlier.
 | Top insertion, pin to any flop | <= 595 ps | 823.9 ps at SS, flat, routed, on build 8b (latest sink the register file 1 read clock); 998.9 ps on build 8g | `make check-clock-tree` on builds 8b and 8g (runs/top_final_4.rst) |
 | Top setup, SS | slack >= 0 | -97.3 ps core clock (`fill_data[60]` to a fill entry register), 23 endpoints, TNS -291.5 ps on build 8b; -229.4 ps on 500 endpoints on build 8g; fabric clock +705.1 ps (flat, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g; runs/top_final_4.rst |
 | Top hold | slack >= 0 | build 8b: SS met, -0.2 ps at TT (1 endpoint), -13.1 ps at FF (47 endpoints, register file write data); build 8g: -96.7 ps at FF; +16.1 ps inside the tiles (flat, SS, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g |
-| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin); at the current RTL, 152 on build 10's last global route and 304 and 197 on build 12's second repair round's route and last route, at the SRAM group | runs/top_final_3.rst to runs/top_final_6.rst |
+| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin); at the current RTL, 152 on build 10's last global route, 304 and 197 on build 12's second repair round's route and last route, 152 on build 14's last route (two rounds), 0 on build 14r1's and build 16's (one round); build 14r1's detailed route at 602 violations after 13 passes | runs/top_final_3.rst to runs/top_final_7.rst |
 | Skew across the block, flat | <= 100 ps | 127.3 ps at SS on build 8b; 207.6 ps at SS, 181.6 ps at FF on build 8g | `make check-clock-tree` on builds 8b and 8g |
 | Top static IR drop | <= 1.5% | 2.54% VDD, 3.41% VSS, at the reorder-buffer register files (4.81% and 5.15% on build 7) | `build/s-top-8g` (runs/top_final_3.rst) |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
@@ -127,7 +132,14 @@ Closed:
   route took 1 h 49 min on build 12 and was read by nothing but the log (commit `541d306`).
 - CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `ce44158` and `01b6755` with an empty
   HOME in 13 minutes each on this machine, beside three top runs; its `signoff` run of the top's mutants (1.6d)
-  again caught 25 of 30.
+  again caught 25 of 30. It passed again from a clean clone of `b4fd995` in 12 min 52 s, beside a detailed route.
+- A global route that reaches its last route: the first route, and the flow's incremental route after it, may end
+  with overflow when a repair round follows (`3f6c843`, `3ceff23`; build 13's first route had stopped the stage
+  with 179), and one repair round is the default (`b4fd995`), after which build 14r1's and build 16's last routes
+  ended without overflow (runs/top_final_7.rst).
+- Clock gate taps of up to 12 delay buffers and SRAM clock pins on the root of a local tree (`a1a3fc3`,
+  `8b71a38`): on build 16 the top's registers lie from 776.0 to 847.4 ps at SS on the placement estimate after the
+  tree (668.4 to 863.7 ps on build 14), and the tree's hold repair added 2,871 buffers (4,931).
 
 Open:
 
@@ -152,7 +164,14 @@ Open:
   behind one clock gate together within each serpentine column, which on build 12's placement cuts the top's
   chains' changes of clock net from 1,305 to 124 for 7 to 22% more chain length. On it, build 14's tree step
   added 4,931 hold buffers, 59 of them on the fill entries' scan inputs (1,291 on build 13), and 2,869 still lie
-  around the gap; its global route was running at the last commit. Build 9, with the
+  around the gap. With one repair round at global route, build 14r1's last route ended without overflow (setup
+  -366.1 ps, TNS -4,979 ps, hold +10.4 ps on its estimate, worst at `u_vert_ram2`'s write data, the tiles'
+  `load_data` and the interlock), and its detailed route stood at 602 violations after 13 passes, most of them in
+  the middle gap, where its repair at global route had put 6,686 of its 15,830 hold buffers. That repair read the
+  first route's estimate of the clock, which on build 16 spread the registers' clocks three to five times wider
+  than the placement estimate in four of the five core units and gave its H-tree nets about 45% more wire than the
+  last route did; commit `d9ea4be` keeps the clock nets on the placement estimate for the round, and build 17 is in
+  global routing on it (runs/top_final_7.rst). Build 9, with the
   estimate alone, stopped in its first repair round's route with an overflow of 205 at the same place
   (runs/top_final_4.rst).
 - The routed ECO of the top now runs in the detailed route's session (`flow/top/detail_route_post.tcl`,
@@ -167,7 +186,7 @@ Open:
   so the register files also need to sit nearer a VSS bump row (runs/top_final_4.rst). Commit `7540e78` makes both
   changes: each register file now spans a VSS bump row and the VDD row above it, with that grid, which read 0.67%
   in the same study (about 1.2% at sign-off's scale). The study's worst point then moves to cells east of the
-  vertex SRAM `u_vert_ram1` (1.42% in the study), where its ratio to sign-off is not known. Builds 11 to 13 carry the
+  vertex SRAM `u_vert_ram1` (1.42% in the study), where its ratio to sign-off is not known. Builds 11 to 17 carry the
   change; none is routed, and its M7 straps take 128 of the 131 M7 tracks over each register file.
 - DRC: clean on the deck's 622 sampled windows of build 8g; the M6.W.3 and M7.W.3 shapes of build 7 are gone with the trunk's new rule. The pending drc row is still in place, so sign-off reports it as stale.
 - The insertion delay is over the 595 ps limit and the flat skew over 100 ps (figures in the table). On build 8b
@@ -189,7 +208,7 @@ Open:
 - RTL freeze is not declared: the top's routing has called for RTL changes (three were made for it: the lane
   selection, the gather's column words and the judge register), and the top does not yet meet setup on a routed
   build. Whether the remaining long paths need RTL changes (such as a pipeline stage on the dispatch start to the
-  far columns) waits on a routed build at commit `495d267` or later (builds 10 to 13). The fill path change of
+  far columns) waits on a routed build at commit `495d267` or later (builds 10 to 17). The fill path change of
   `495d267` came from a failing test (`test=fill_rate`).
 - A schedule for three FMA pipelines is not generated. The RTL takes N_FMA = 3, but the ROM supports only 2, which
   is the planned and built configuration.

@@ -187,7 +187,31 @@ u_gather        548   825.4 (803.3-842.1)         941.8 (889.1-1003.9)
 The same census on the last route's estimate stopped with a crash of the session (signal 11), so it has no
 column here. Commit ``d9ea4be`` keeps the clock nets of the repair round on the placement estimate
 (``TOP_GRT_CLOCK_FROM_PLACEMENT`` = 1): the round drops the 1,063 clock nets from the first route's SPEF before
-reading it. Build 17 is build 16's tree with that change, from global route.
+reading it. Build 17 is build 16's tree with that change, from global route (commit ``d9ea4be``):
+
+=============================================== ========= ============ ========= ======= ==========
+Global route, build 17                          setup     TNS          hold FF   slew    overflow
+=============================================== ========= ============ ========= ======= ==========
+round 1, on the parasitics read back            -652.4    -19,865      -103.2    913     --
+round 1, after setup repair (estimate)          -22.8     -23          -103.9    43      --
+round 1, after hold repair (estimate)           -22.8     -23          +25.0     42      --
+last route                                      -364.9    -2,250       -8.2      181     0
+=============================================== ========= ============ ========= ======= ==========
+
+(build 16 read -779.7 ps and TNS -63,025 ps back from the same first route, and its setup repair stopped at
+-74.8 ps, TNS -844 ps.) The hold repair added 6,636 buffers (9,487 cells named ``hold*`` in the band of
+``5_1_grt_repaired.odb``, against 13,019 on build 16), 3,955 of them at x 560 to 600 um (6,686 on build 14r1). Its
+worst hold endpoints are now the fill entries' data inputs from the fill port (-103.9 ps at FF on
+``u_caches.u_fill_in.g_entry[2].entry_q[7]``, the round's first endpoint). Build 17 has the best
+total negative slack of this record's last routes; its detailed route had not started at the last commit.
+
+.. image:: top_final_7.png
+
+Build 17 after its last global route (``5_1_grt.odb``, drawn by ``make top-figure`` with ``FIGURE_ODB`` set to it):
+hold buffers are orange, the lane registers red, the load multiplexers blue and the clock tree's buffers green.
+The hold buffers fill the middle gap between the transform SRAMs (west) and the vertex SRAMs (east), in a column
+that runs down to the band's south edge toward the fill pins' channel, and gather at the transform SRAMs' pin
+edges and at the candidate entries at the west end.
 
 Build 14r1: detailed route
 --------------------------

@@ -30,7 +30,7 @@ for layer_index in layout.layer_indexes():
         top.shapes(layer_index).clear()
 
 # marks, drawn over the layout with a margin so that single cells stay visible
-colors = {"macro": 0x9aa7b8, "cell": 0xb0b0b0, "load_mux": 0x1f77b4, "lane": 0xd62728, "clock_tree": 0x2ca02c}
+colors = {"macro": 0x9aa7b8, "cell": 0xb0b0b0, "load_mux": 0x1f77b4, "lane": 0xd62728, "clock_tree": 0x2ca02c, "hold": 0xff7f0e}
 margin = 0.4
 for number, (group, color) in enumerate(colors.items()):
     layer = layout.layer(db.LayerInfo(1000 + number, 0, group))

@@ -7,6 +7,7 @@ set groups {
   load_mux {u_dispatch.g_tile*}
   lane {u_caches.g_*_lane* u_dispatch.ray_lane_q* u_dispatch.ray_first_q*}
   clock_tree {clock_* clkbuf_* clkload*}
+  hold {hold*}
 }
 set dbu [$block getDbUnitsPerMicron]
 set marks [open $::env(FIGURE_MARKS) w]

@@ -43,6 +43,7 @@ top_final_7 (14)   top   global route 0  -879.2   -67,426   -102.2    0         
 top_final_7 (14)   top   global route 1  -486.6   -54,995   -18.3     0          --     --         top_final_7.rst
 top_final_7 (14)   top   global route R  --       --        --        152        --     --         top_final_7.rst
 top_final_7 (14r1) top   global route R  -366.1   -4,979    +10.4     0          --     --         top_final_7.rst
+top_final_7 (14r1) top   detail pass 22  --       --        --        0          112    --         top_final_7.rst
 top_final_7 (15)   top   global route 0  --       --        --        161        --     --         top_final_7.rst
 top_final_7 (16)   top   global route R  -451.3   -3,077    -37.6     0          --     --         top_final_7.rst
 top_final_7 (17)   top   global route R  -364.9   -2,250    -8.2      0          --     --         top_final_7.rst
@@ -73,4 +74,5 @@ overflow), and its last route, which stopped on its overflow.
 
 Rows of ``top_final_7``: the first global route before any repair (global route 0) of builds 13 to 15, build 14's
 route after its first repair round, and the last route of build 14 (two rounds), builds 14r1, 16 and 17 (one round each); hold
-is at FF on the route's estimate.
+is at FF on the route's estimate. Build 14r1's detailed route (detail pass 22) is shown after its 23rd pass, where it
+had stalled and was stopped.

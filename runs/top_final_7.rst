@@ -219,7 +219,11 @@ Build 14r1: detailed route
 Build 14r1's detailed route (12 threads, from its last global route, at commit ``3ceff23``; its detailed route's
 hook is the same as at ``3f6c843``) went from 33,782 violations
 after the first pass to 13,543, 11,798, 4,305, 3,093, 2,192, 1,946, 1,735, 1,394, 1,348, 1,050, 684 and 602 after
-the thirteenth. After the fifth pass, 1,969 of its 2,192 violations lay at x 550 to 600 um, y 120 to 160 um
+the thirteenth, then 437, 347, 272, 247, 186, 138, 114, 112, 112 and 112 after the twenty-third. From the
+twentieth pass on each pass took about six minutes with its CPU time equal to its elapsed time, so with 41 of its
+64 passes left it could not end within this stop, and it was stopped during the twenty-fourth (111 violations at
+40%). It left no routed database. Build 17's detailed route (12 threads, commit ``1c5760e``) was started in its
+place and was running when this record was written. After the fifth pass, 1,969 of its 2,192 violations lay at x 550 to 600 um, y 120 to 160 um
 (``5_route_drc.rpt-5.rpt``), in the middle gap, where 6,686 of build 14r1's 15,830 hold buffers stand (census of
 ``5_1_grt_repaired.odb`` in 40 um bins). Over the whole die, 1,264 of the 2,192 are end-of-line keep-outs and shorts
 on M2 to M4.

@@ -32,17 +32,19 @@ ended with 304 overflow at both edges of the 20 um gap, which held the fill path
 the hold buffers there, and its first global route stopped with 179 overflow. Build 14 orders the scan chains by
 clock gate within each column (`cd9a6d9`); with two repair rounds at global route its last route stopped with 152
 overflow over the vertex SRAMs, and with one round (build 14r1, now the default, `b4fd995`) it ended without
-overflow, at setup -366.1 ps and hold +10.4 ps on the route's estimate (runs/top_final_7.rst). Build 14r1 is in
-detailed routing with the routed ECO in its session (`1fdf509`): 602 violations after 13 passes, most of them in
-the middle gap, where 6,686 of its 15,830 hold buffers stand. Builds 15 and 16 change the tree: the clock gates'
+overflow, at setup -366.1 ps and hold +10.4 ps on the route's estimate (runs/top_final_7.rst). Build 14r1's detailed
+route (with the routed ECO of `1fdf509` to follow in its session) went from 33,782 violations to 112 after 23
+passes, most of them in the middle gap, where 6,686 of its 15,830 hold buffers stand; it had stalled there, with
+41 passes of about six minutes left, and was stopped without a routed database. Builds 15 and 16 change the tree: the clock gates'
 taps may take 12 delay buffers (`a1a3fc3`) and the SRAM clock pins sit on the root of a local tree (`8b71a38`),
 which took the tree step's hold buffers from 4,931 to 2,871; build 16's last global route ended without overflow
 (setup -451.3 ps, hold -37.6 ps on its estimate), but its repair at global route again added about 10,000 hold
 buffers. That repair works on the first route's estimate of the clock, which makes each trunk and H-tree stage
 about 80 ps at FF against 41 to 52 ps on the placement and last-route estimates; commit `d9ea4be` keeps the clock nets
-of the repair round on the placement estimate, and build 17 (build 16's tree) was in global routing on it at the
-last commit. The RTL is not frozen. Each figure below names the run that made it; the figures are from commit
-`d9ea4be` and earlier.
+of the repair round on the placement estimate, and on build 17 (build 16's tree) the round's hold repair added
+6,636 buffers instead of about 10,150 and the last global route ended without overflow at setup -364.9 ps,
+TNS -2,250 ps and hold -8.2 ps on its estimate; its detailed route was running at the last commit. The RTL is not
+frozen. Each figure below names the run that made it; the figures are from commit `1c5760e` and earlier.
 
 ## Targets and results
 
@@ -63,7 +65,7 @@ last commit. The RTL is not frozen. Each figure below names the run that made it
 | Top insertion, pin to any flop | <= 595 ps | 823.9 ps at SS, flat, routed, on build 8b (latest sink the register file 1 read clock); 998.9 ps on build 8g | `make check-clock-tree` on builds 8b and 8g (runs/top_final_4.rst) |
 | Top setup, SS | slack >= 0 | -97.3 ps core clock (`fill_data[60]` to a fill entry register), 23 endpoints, TNS -291.5 ps on build 8b; -229.4 ps on 500 endpoints on build 8g; fabric clock +705.1 ps (flat, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g; runs/top_final_4.rst |
 | Top hold | slack >= 0 | build 8b: SS met, -0.2 ps at TT (1 endpoint), -13.1 ps at FF (47 endpoints, register file write data); build 8g: -96.7 ps at FF; +16.1 ps inside the tiles (flat, SS, build 8g) | `build/s-top-8b`, `build/s-top-8g`, `make check-flat-timing` on build 8g |
-| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin); at the current RTL, 152 on build 10's last global route, 304 and 197 on build 12's second repair round's route and last route, 152 on build 14's last route (two rounds), 0 on build 14r1's and build 16's (one round); build 14r1's detailed route at 602 violations after 13 passes | runs/top_final_3.rst to runs/top_final_7.rst |
+| Top routability | no overflow | 0 global-route overflow on builds 8 and 8b; detailed route 0 violations on build 8, 2 on build 8b (an M4 short between the H-tree and an SRAM's VSS pin); at the current RTL, 152 on build 10's last global route, 304 and 197 on build 12's second repair round's route and last route, 152 on build 14's last route (two rounds), 0 on builds 14r1, 16 and 17 (one round); build 14r1's detailed route stalled at 112 violations after 23 passes and was stopped | runs/top_final_3.rst to runs/top_final_7.rst |
 | Skew across the block, flat | <= 100 ps | 127.3 ps at SS on build 8b; 207.6 ps at SS, 181.6 ps at FF on build 8g | `make check-clock-tree` on builds 8b and 8g |
 | Top static IR drop | <= 1.5% | 2.54% VDD, 3.41% VSS, at the reorder-buffer register files (4.81% and 5.15% on build 7) | `build/s-top-8g` (runs/top_final_3.rst) |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
@@ -166,12 +168,15 @@ Open:
   added 4,931 hold buffers, 59 of them on the fill entries' scan inputs (1,291 on build 13), and 2,869 still lie
   around the gap. With one repair round at global route, build 14r1's last route ended without overflow (setup
   -366.1 ps, TNS -4,979 ps, hold +10.4 ps on its estimate, worst at `u_vert_ram2`'s write data, the tiles'
-  `load_data` and the interlock), and its detailed route stood at 602 violations after 13 passes, most of them in
-  the middle gap, where its repair at global route had put 6,686 of its 15,830 hold buffers. That repair read the
+  `load_data` and the interlock), and its detailed route stalled at 112 violations after 23 passes (stopped, no routed
+  database), most of them in the middle gap, where its repair at global route had put 6,686 of its 15,830 hold
+  buffers. That repair read the
   first route's estimate of the clock, which on build 16 spread the registers' clocks three to five times wider
   than the placement estimate in four of the five core units and gave its H-tree nets about 45% more wire than the
-  last route did; commit `d9ea4be` keeps the clock nets on the placement estimate for the round, and build 17 is in
-  global routing on it (runs/top_final_7.rst). Build 9, with the
+  last route did; commit `d9ea4be` keeps the clock nets on the placement estimate for the round, and on build 17
+  its last global route ended without overflow with 6,636 hold buffers from the round (3,955 of them still in the
+  middle gap, the worst now at the fill entries' data inputs from the fill port); build 17's detailed route was
+  running at the last commit (runs/top_final_7.rst, figure runs/top_final_7.png). Build 9, with the
   estimate alone, stopped in its first repair round's route with an overflow of 205 at the same place
   (runs/top_final_4.rst).
 - The routed ECO of the top now runs in the detailed route's session (`flow/top/detail_route_post.tcl`,

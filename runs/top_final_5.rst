@@ -64,7 +64,7 @@ Build 8b's route, at the platform's adjustment, had 145 M6 shorts after pass 2, 
 every upper-layer track moved the congestion from the global route into the detailed route, which points to fewer
 usable M6 tracks than the global router counts. The router's report after pass 5 (12,082 violations,
 ``5_route_drc.rpt-5.rpt``) puts 6,043 of its 6,049 M6 violations at x 350 to 700 um and 5,554 at y 120 to 160 um,
-over the SRAM group at the band's middle. The setting goes back to the platform's 0.10, so that the last global route shows the congestion; the
+over the SRAM group at the band's middle. The setting goes back to 0.10, so that the last global route shows the congestion; the
 checkpoint and ``make top-grt-final`` stay. The cause lies in the demand: the overflow report names the transform
 write data, the vertex lanes' ``lane_next`` and the tile results ``done_t``, which cross the SRAM group on M6, the
 only horizontal layer above it. The transform SRAMs' pins face west, away from the fill entries east of the middle

@@ -78,10 +78,10 @@ edges.
 Nets with pins on both sides of a vertical line through the placed top (``4_cts.odb``, scratch count, nets of a
 port counted on the west side): 1,476 at the gap's west edge (x 570.5 um) and 1,930 at the east edge of the
 vertex SRAMs (x 681 um), against 1,481 and 1,587 at the corresponding lines of build 10 (x 546.5 and 647.5 um). Over a vertex SRAM only
-M6 is free, so the 84 um wall leaves about 1,000 M6 tracks after the grid and the platform's 0.10 adjustment,
+M6 is free, so the 84 um wall leaves about 1,000 M6 tracks after the grid and the top's 0.10 adjustment,
 plus M2, M4 and M6 in the two 13 um strips above and below it.
 
-The last route (resistance-aware, M5 to M7 at the platform's 0.10 adjustment) went through 29 extra iterations,
+The last route (resistance-aware, M5 to M7 at the top's 0.10 adjustment) went through 29 extra iterations,
 took the wide rule off ``clock_trunk_4_clk`` again and ran a second set, then stopped the stage::
 
    M6             3164033        659522           20.84%             1 /  1 / 80

@@ -133,7 +133,8 @@ export TOP_GRT_CRITICAL_NETS ?= 10
 # Build 10's last route overflowed by one track on about 150 gcell edges on M6 and M7 over the
 # SRAMs beside the middle gap. With every track given to the router (0.0) it ended without
 # overflow, and the detailed route then stood at 12,735 violations after five passes, 3,504 of
-# them M6 shorts, against 303 on build 8b. The platform's setting keeps that congestion visible.
+# them M6 shorts, against 303 on build 8b. At 0.10 (the platform's own figure is 0.25)
+# the last route keeps that congestion visible.
 export TOP_GRT_FINAL_UPPER_ADJUSTMENT ?= 0.10
 
 # routed ECO, in the detailed route's session (detail_route_post.tcl)

@@ -28,7 +28,7 @@ given to that route (`26e65c6`, since taken back) the detailed route stood at 12
 (runs/top_final_5.rst). Build 12 adds the register files' place and grid for the static drop (`7540e78`) and
 moves the cache SRAMs' middle gap over the fill pins' channel (`12b9a9e`); its second repair round's global route
 ended with 304 overflow at both edges of the 20 um gap, which held the fill path and 3,000 hold buffers
-(runs/top_final_6.rst). Its last global route, at the platform's 0.10 adjustment, stopped with 197 overflow (M6 80, M7 109), so build 12 is not routed. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
+(runs/top_final_6.rst). Its last global route, at the top's 0.10 adjustment of M5 to M7, stopped with 197 overflow (M6 80, M7 109), so build 12 is not routed. Build 13 widens the gap to 40 um (`6c37b3d`), which did not lower
 the hold buffers there, and its first global route stopped with 179 overflow. Build 14 orders the scan chains by
 clock gate within each column (`cd9a6d9`); with two repair rounds at global route its last route stopped with 152
 overflow over the vertex SRAMs, and with one round (build 14r1, now the default, `b4fd995`) it ended without
@@ -156,7 +156,7 @@ Open:
   transform write data, the vertex lanes and the tile results cross the SRAM group on M6. With every upper-layer
   track given to that route it ended without overflow (setup -60.4 ps, TNS -959 ps, hold -7.1 ps on the route's
   estimate), and the detailed route then kept 12,735 violations after five passes (3,504 M6 shorts), so the
-  setting went back to the platform's (runs/top_final_5.rst). Build 12 puts the SRAMs' middle gap over the fill
+  setting went back to 0.10 (runs/top_final_5.rst). Build 12 puts the SRAMs' middle gap over the fill
   pins' channel, so that the fill path sits between the two SRAM groups (`12b9a9e`). Its placement estimate improved
   (TNS -3,779 ps against -21,100 ps after the tree), but its second round's global route ended with 304 overflow
   at both edges of the 20 um gap, where the fill path's 821 registers and 3,000 of the tree step's hold buffers (on

@@ -134,7 +134,8 @@ Closed:
   route took 1 h 49 min on build 12 and was read by nothing but the log (commit `541d306`).
 - CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `ce44158` and `01b6755` with an empty
   HOME in 13 minutes each on this machine, beside three top runs; its `signoff` run of the top's mutants (1.6d)
-  again caught 25 of 30. It passed again from a clean clone of `b4fd995` in 12 min 52 s, beside a detailed route.
+  again caught 25 of 30. It passed again from clean clones of `b4fd995` and `baa98a6` in 12 min 52 s and 17 min 38 s, beside a
+  detailed route.
 - A global route that reaches its last route: the first route, and the flow's incremental route after it, may end
   with overflow when a repair round follows (`3f6c843`, `3ceff23`; build 13's first route had stopped the stage
   with 179), and one repair round is the default (`b4fd995`), after which build 14r1's and build 16's last routes

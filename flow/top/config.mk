@@ -137,6 +137,12 @@ export TOP_GRT_CRITICAL_NETS ?= 10
 # the last route keeps that congestion visible.
 export TOP_GRT_FINAL_UPPER_ADJUSTMENT ?= 0.10
 
+# detailed route: passes capped at 16 (the router's default is 64)
+# On build 14r1 the router's passes took 5 to 26 minutes each at 12 threads; violations fell from
+# 33,782 after the first pass to 272 after the 16th, and stood at 112 from the 23rd pass on (3.6
+# hours). What is left after the last pass is counted by sign-off's drc check and listed.
+export DETAILED_ROUTE_END_ITERATION ?= 16
+
 # routed ECO, in the detailed route's session (detail_route_post.tcl)
 # The routed top is extracted and repaired only if slew, capacitance, setup or hold misses, and
 # the changed nets are routed again. Setup repair is capped at a few passes, as at global route.

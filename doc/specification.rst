@@ -240,8 +240,9 @@ Floorplan
 
 The tile's core area is its final cell area over 0.54, at an aspect of 1.5:1 with the long edge horizontal. At the
 plan's estimate of 25,000 cells and 3,900 um2 after scan, clock tree and repair, the core is 7,220 um2, or about
-104 x 70 um. The outline is fixed from the first placed tile (see Sizes below), whose synthesis gave 4,402 um2: the
-core is 119.448 x 79.650 um and the die 121.608 x 81.810 um. All tile pins lie on the north edge, the long edge,
+104 x 70 um. The first outline came from the first placed tile's synthesized area (4,402 um2, with 15% added for
+scan, clock tree and repair), and the routed tile then held 4,764 um2 of cells, or 50.4% of its core. The outline
+is sized again from that routed area: the core is 115.020 x 76.680 um and the die 117.180 x 78.840 um. All tile pins lie on the north edge, the long edge,
 with ``clk`` at its middle. The scratch array is a central column of 32 bit slices stacked from the pin edge, bit
 ``b`` of all 64 words in its own slice. In a slice, the eight words of a read group take two neighbouring columns
 of its four flop rows, so that each group's cells lie together and only the group outputs cross the slice. FMA0's
@@ -251,10 +252,10 @@ puts these registers in fixed slots before global placement, and the placer fill
 
 The top is a 4:1 rectangle with eight tiles in each of two rows and 10 um channels (plain channels of at most
 12 um). The south row is placed in R0
-and the north row in MX, so all tile pins face the band between the rows. With the tile of 121.608 x 81.810 um the
-rows are about 1,044 um long. The 4:1 outline around them would leave a band of 95.6 um, in which global routing
-did not converge at the SRAM group, so the band must hold a vertex SRAM with its halos and a 22 um routing channel
-(110 um). The die is therefore 1103.76 x 275.94 um with a band of 110.16 um, and the 58 um of extra width lie at
+and the north row in MX, so all tile pins face the band between the rows. With the tile of 117.180 x 78.840 um the
+rows are about 1,008 um long. The 4:1 outline around them would leave a band of 92.7 um. With the first
+outline's band of 95.6 um global routing did not converge at the SRAM group, so the band must hold a vertex SRAM with its halos and a 22 um routing channel
+(110 um). The die is therefore 1080.00 x 270.00 um with a band of 110.16 um, and the 70 um of extra width lie at
 the west end, west of the first tile column, where the commit logic and the register files use them. The band holds, from west to east, the
 candidate, result and commit logic with the two register files, then the dispatch controller with the six cache
 SRAMs at the middle of the band, each with its capture registers at its pin edge, and the gather chain along its
@@ -340,8 +341,8 @@ FMA pipelines per tile            2                         2 to 3 accepted; at 
 tile boundary budget              588 ps each side          half the period
 insertion delay                   567 ps with derate        400 ps top and 140 ps tile, 5% late derate
 static drop                       0.5% tile, 1.5% top       2% per rail in all
-tile outline                      121.608 x 81.810 um       4,402 um2 x 1.15 / 0.54 at 1.5:1, 1.08 um margin
-top outline                       1103.76 x 275.94 um       4:1, set by the band; two rows of eight tiles with 10 um channels
+tile outline                      117.180 x 78.840 um       4,764 um2 routed / 0.54 at 1.5:1, 1.08 um margin
+top outline                       1080.00 x 270.00 um       4:1, set by the band; two rows of eight tiles with 10 um channels
 band height                       110.16 um                 vertex SRAM 84 um, halos 2 x 2 um, 22 um routing channel
 ================================= ========================= =====================================================
 

@@ -35,9 +35,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
-# 2,212 sites by 295 rows at 1.5:1, sized for 54% of the final cell area, with a 1.08 um margin
-export DIE_AREA = 0 0 121.608 81.81
-export CORE_AREA = 1.08 1.08 120.528 80.73
+# 2,130 sites by 284 rows at 1.5:1, with a 1.08 um margin, sized for 54% of the routed cell area
+# of the first outline (4,764 um2)
+export DIE_AREA = 0 0 117.18 78.84
+export CORE_AREA = 1.08 1.08 116.1 77.76
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -47,6 +47,7 @@ top_final_7 (14r1) top   detail pass 22  --       --        --        0         
 top_final_7 (15)   top   global route 0  --       --        --        161        --     --         top_final_7.rst
 top_final_7 (16)   top   global route R  -451.3   -3,077    -37.6     0          --     --         top_final_7.rst
 top_final_7 (17)   top   global route R  -364.9   -2,250    -8.2      0          --     --         top_final_7.rst
+tile_final_4       tile  routed, GDS     +4.5     0         +6.5      0          0      4,722 um2  tile_final_4.rst
 ================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -76,3 +77,5 @@ Rows of ``top_final_7``: the first global route before any repair (global route 
 route after its first repair round, and the last route of build 14 (two rounds), builds 14r1, 16 and 17 (one round each); hold
 is at FF on the route's estimate. Build 14r1's detailed route (detail pass 22) is shown after its 23rd pass, where it
 had stalled and was stopped.
+
+The row of ``tile_final_4`` is the tile at the 54% outline, from sign-off (``build/s-tile-4``, hold at FF).

@@ -47,6 +47,8 @@ top_final_7 (14r1) top   detail pass 22  --       --        --        0         
 top_final_7 (15)   top   global route 0  --       --        --        161        --     --         top_final_7.rst
 top_final_7 (16)   top   global route R  -451.3   -3,077    -37.6     0          --     --         top_final_7.rst
 top_final_7 (17)   top   global route R  -364.9   -2,250    -8.2      0          --     --         top_final_7.rst
+top_final_8 (17)   top   detail pass 16  --       --        --        0          26     --         top_final_8.rst
+top_final_8 (17)   top   routed ECO      -52.8    -53       +4.9      0          30     --         top_final_8.rst
 tile_final_4       tile  routed, GDS     +4.5     0         +6.5      0          0      4,722 um2  tile_final_4.rst
 ================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
@@ -79,3 +81,6 @@ is at FF on the route's estimate. Build 14r1's detailed route (detail pass 22) i
 had stalled and was stopped.
 
 The row of ``tile_final_4`` is the tile at the 54% outline, from sign-off (``build/s-tile-4``, hold at FF).
+
+Rows of ``top_final_8``: build 17's detailed route after its 17th pass (detail pass 16) and after the routed ECO
+and its route, on the ECO's extraction in the flow (hold at FF).

@@ -83,4 +83,4 @@ had stalled and was stopped.
 The row of ``tile_final_4`` is the tile at the 54% outline, from sign-off (``build/s-tile-4``, hold at FF).
 
 Rows of ``top_final_8``: build 17's detailed route after its 17th pass (detail pass 16) and after the routed ECO
-and its route, on the ECO's extraction in the flow (hold at FF).
+and its route, on the ECO's extraction in the flow with the slow and fast corners loaded together.

@@ -48,5 +48,46 @@ sign-off's may differ.
 Sign-off
 --------
 
-Fill, the final report and the GDS were running when this record was written, and no sign-off check had run on
-build 17.
+Fill, the final report and the GDS followed in 12 minutes. The timing groups of sign-off ran on the routed top
+(``signoff run signoff/mhv_top.toml -j 4 --only parasitics,slack,clocks,electrical``, ``build/s-top-17t``), with
+the tiles of ``build/s-tile-3``::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 96 pins over; worst _30636_/C2 1.274 ns (at most 0.32), _30509_/A2 1.2 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.05278 ns (at least 0), u_dispatch.phase_q[1]$_SDFF_PP0_/QN to
+         u_dispatch.g_side[1].ray_lane_q[23]$_DFF_P_/D; 59 of 14236 endpoints miss, by 0.3803 ns in all
+   OPEN  clocks       13 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.063932 ns (at most 0.0588), u_cand_in.g_entry[0].entry_q[259]$_DFF_P_/CLK
+         at 0.7996, mean 0.7357; 72 of 1723 port registers over
+
+================================== ======================================= ===============================
+Figure                             build 17                                build 8b
+================================== ======================================= ===============================
+setup, SS                          -52.8 ps, 59 endpoints, TNS -380.3 ps   -97.3 ps, 23 endpoints
+hold, SS / TT / FF                 +34.3 / +16.4 / +4.9 ps                 met / -0.2 / -13.1 ps
+slew over the limit, SS / TT / FF  96 / 71 / 66 pins                       28 / 9 / 6 pins
+clock-pin slew, TT                 43.2 ps                                 179.2 ps
+port-register skew, SS / FF        63.9 / 71.3 ps (limit 58.8)             met
+router violations                  30                                      2
+================================== ======================================= ===============================
+
+Hold is met at every corner and in both modes for the first time on a routed top, and the shift mode meets setup.
+The sign-off setup figure equals the ECO's own (-52.8 ps). The port-register skew misses at the candidate
+buffer's entries (``u_cand_in``), whose clock arrives up to 64 ps after the mean of the core clock's port registers.
+
+The slew misses are not on long straight nets. 80 nets carry the 96 pins, and 64 of them are routed from the
+middle gap (x 580 um) to x 720 to 730 um out of the band: north or south through the channels between tiles and
+along the die edge (y 0 to 1 um or 274 to 275 um), around the vertex SRAM group. ``net20536``, a two-pin net from
+``place20541`` (BUFx4) at x 740 um to ``_30636_`` at x 634 um, both at y 190 um, goes up to the die's north edge
+at x 707 um, west along it to x 586 um and back into the band (the routed DEF of build 17).
+
+The layout picture (``top_final_8.png``, made by ``make top-figure`` from the routed database) marks the hold
+buffers in orange: they stand at the west end around the register files, in the middle gap between the
+transform and vertex SRAM groups, and on the west side of each transform SRAM.
+
+.. image:: top_final_8.png
+
+Not run on build 17 when this record was written: the rest of sign-off (DRC, LVS, IR, routing and the others), the
+flat clock-tree and timing checks, and the scan check.

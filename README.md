@@ -19,9 +19,11 @@ for each half of the band, blue the load multiplexers at the tile pins and green
   PASS, `build/s-tile-4`, runs/tile_final_4.rst). No top has been built around it yet: every top below reads the
   first outline (121.608 x 81.810 um die, signed off as `build/s-tile-3`, runs/tile_final_3.rst).
 - The top at the current RTL (`495d267`) is build 17 (runs/top_final_8.rst). It is routed in detail: the router
-  left 26 violations after 17 passes, and the routed ECO in the same session took the flow's extraction from setup -337.5 ps (TNS
-  -2,095 ps) and hold -67.1 ps to -52.8 ps (TNS -53 ps) and +4.9 ps, with 30 router violations and 96 slew
-  misses left. Its final report and GDS were running at this commit, and sign-off has not run on it.
+  left 26 violations after 17 passes, and the routed ECO in the same session took setup from -337.5 ps to
+  -52.8 ps and hold from -67.1 ps to +4.9 ps on the flow's extraction, with 30 router violations left. Its GDS is
+  streamed. Sign-off's timing groups (`build/s-top-17t`) give setup -52.8 ps at SS on 59 endpoints and hold met at
+  every corner, with 96 slew misses on nets routed out of the band around the vertex SRAMs and the port-register
+  skew 5 ps over its limit. The rest of sign-off and the flat checks had not run on it at this commit.
 - The best earlier routed top is build 8b, at an older RTL (runs/top_final_4.rst): setup -97.3 ps at SS and hold
   -13.1 ps at FF at sign-off (`build/s-top-8b`), 2 router violations, flat insertion 823.9 ps and skew 127.3 ps.
 
@@ -48,9 +50,10 @@ earlier.
 | Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | `build/s-tile-4` |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
 | Top sign-off | SIGNOFF PASS | not signed off; last whole run on build 8g: slack, electrical, clocks, ir and record open, structure, crossings, macros, LVS, grid, power and the rest pass | `build/s-top-8g` (runs/top_final_3.rst) |
-| Top setup, SS | slack >= 0 | build 17 after the routed ECO: -52.8 ps, TNS -53 ps on the flow's extraction (before the ECO -337.5 ps, TNS -2,095 ps); build 8b at sign-off: -97.3 ps on 23 endpoints (`fill_data[60]` to a fill entry register) | runs/top_final_8.rst; `build/s-top-8b` (runs/top_final_4.rst) |
-| Top hold | slack >= 0 | build 17 after the routed ECO: +4.9 ps on the flow's extraction (before it -67.1 ps); build 8b at sign-off: -13.1 ps at FF (47 endpoints, register file write data), -0.2 ps at TT | runs/top_final_8.rst; `build/s-top-8b` |
-| Top slew | within the library limits | build 17 after the routed ECO: 96 pins over on the flow's extraction; build 8b at sign-off: 28 pins over at SS, worst 459.1 ps against 320 ps | runs/top_final_8.rst; `build/s-top-8b` |
+| Top setup, SS | slack >= 0 | build 17: -52.8 ps on 59 endpoints, TNS -380.3 ps (`u_dispatch.phase_q[1]` to a ray lane register); shift met; build 8b: -97.3 ps on 23 endpoints | `build/s-top-17t` (runs/top_final_8.rst); `build/s-top-8b` (runs/top_final_4.rst) |
+| Top hold | slack >= 0 | build 17: +34.3, +16.4 and +4.9 ps at SS, TT and FF, both modes; build 8b: -13.1 ps at FF, -0.2 ps at TT | `build/s-top-17t`; `build/s-top-8b` |
+| Top slew | within the library limits | build 17: 96 pins over at SS, 71 at TT, 66 at FF, worst 1,274 ps against 320 ps, 64 of their 80 nets routed out of the band; build 8b: 28 at SS | `build/s-top-17t`; `build/s-top-8b` |
+| Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 17: 43.2 ps; 63.9 ps at SS and 71.3 ps at FF on 72 and 144 of 1,723 port registers (the candidate buffer's entries) | `build/s-top-17t` |
 | Top routability | no overflow, no router violation | build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); build 8b: 2 | runs/top_final_7.rst, runs/top_final_8.rst |
 | Top insertion, pin to any flop | <= 595 ps | 823.9 ps at SS, flat, routed, on build 8b (latest sink the register file 1 read clock) | `make check-clock-tree` on build 8b (runs/top_final_4.rst) |
 | Skew across the block, flat | <= 100 ps | 127.3 ps at SS on build 8b | `make check-clock-tree` on build 8b |
@@ -99,10 +102,12 @@ Open:
 
 - The top around the 54% tile. Its outline rule gives a die of 1080.00 x 270.00 um with the band unchanged at
   110.16 um; no top has been synthesized, placed or routed with the new tile's abstract and views.
-- Build 17's timing and routing (runs/top_final_8.rst). After the routed ECO the flow's extraction gives setup
-  -52.8 ps (TNS -53 ps), hold +4.9 ps and 96 slew misses, and the router left 30 violations on M6 and V5 in the
-  band, most between the transform SRAMs' write data and the clock trunk. Its final report and GDS were running at this
-  commit, and sign-off has not run on it.
+- Build 17's timing and routing (runs/top_final_8.rst). Sign-off's timing groups give setup -52.8 ps at SS on 59
+  endpoints, 96 slew misses at SS and the port-register skew at 63.9 ps against 58.8 ps, and the router left 30
+  violations on M6 and V5 in the band, most between the transform SRAMs' write data and the clock trunk. 64 of the
+  80 nets with slew misses are routed from the middle gap to east of the vertex SRAMs out of the band, through the
+  channels between tiles and along the die edge. DRC, LVS, IR, the routing check and the flat checks had not run on
+  build 17 at this commit.
 - Congestion in the band. Across the vertex SRAMs only M6 runs east to west, and 1,911 nets cross x 685 um over
   `u_vert_ram2` on build 17, 1,535 of them repair-buffer nets. 3,955 of build 17's hold buffers from the repair at
   global route stand in the middle gap between the SRAM groups, the worst at the fill entries' data inputs from the

@@ -89,5 +89,15 @@ transform and vertex SRAM groups, and on the west side of each transform SRAM.
 
 .. image:: top_final_8.png
 
+The flat clock-tree check (``make check-clock-tree``, both netlists with the flow's SPEF of each level, SS)::
+
+   CHECK mhv_top_clock_tree_ss_insertion_core_clk FAIL 853.8 ps core_clk insertion delay, latest of 66614 registers
+   at u_cand_in.g_entry[0].entry_q[259]$_DFF_P_/CLK, limit 595 ps
+   CHECK mhv_top_clock_tree_ss_skew_core_clk FAIL 213.8 ps core_clk skew, earliest u_commit.u_rob_ram0.u_macro/rclk,
+   latest u_cand_in.g_entry[0].entry_q[259]$_DFF_P_/CLK, limit 100 ps
+
+Build 8b gave 823.9 ps and 127.3 ps. The earliest sink is now a register file's read clock pin, which commit
+``8b71a38`` put on the root net of a local tree, so that the macros are clocked ahead of the registers.
+
 Not run on build 17 when this record was written: the rest of sign-off (DRC, LVS, IR, routing and the others), the
-flat clock-tree and timing checks, and the scan check.
+flat timing check and the scan check.

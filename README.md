@@ -55,8 +55,8 @@ earlier.
 | Top slew | within the library limits | build 17: 96 pins over at SS, 71 at TT, 66 at FF, worst 1,274 ps against 320 ps, 64 of their 80 nets routed out of the band; build 8b: 28 at SS | `build/s-top-17t`; `build/s-top-8b` |
 | Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 17: 43.2 ps; 63.9 ps at SS and 71.3 ps at FF on 72 and 144 of 1,723 port registers (the candidate buffer's entries) | `build/s-top-17t` |
 | Top routability | no overflow, no router violation | build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); build 8b: 2 | runs/top_final_7.rst, runs/top_final_8.rst |
-| Top insertion, pin to any flop | <= 595 ps | 823.9 ps at SS, flat, routed, on build 8b (latest sink the register file 1 read clock) | `make check-clock-tree` on build 8b (runs/top_final_4.rst) |
-| Skew across the block, flat | <= 100 ps | 127.3 ps at SS on build 8b | `make check-clock-tree` on build 8b |
+| Top insertion, pin to any flop | <= 595 ps | 853.8 ps at SS, flat, on build 17 (latest sink a candidate buffer entry); 823.9 ps on build 8b | `make check-clock-tree` on builds 17 and 8b (runs/top_final_8.rst, runs/top_final_4.rst) |
+| Skew across the block, flat | <= 100 ps | 213.8 ps at SS on build 17, from the read clock pin of register file 0 to a candidate buffer entry; 127.3 ps on build 8b | `make check-clock-tree` on builds 17 and 8b |
 | Top static IR drop | <= 1.5% | 2.54% VDD, 3.41% VSS on build 8g, at the reorder-buffer register files; the register files' new place and grid (`7540e78`, builds 11 to 17) has no sign-off figure | `build/s-top-8g` (runs/top_final_3.rst) |
 | Channels between tiles | <= 12 um | 10.008 um in both rows | `make check-channels` on build 8g |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
@@ -120,7 +120,9 @@ Open:
   Commit `7540e78` moves each register file across a VSS bump row and the VDD row above it with M7 straps over it
   and wider M5, which read 0.67% in a scratch grid study (about 1.2% at sign-off's scale, runs/top_final_4.rst);
   no routed top with it has been through sign-off's IR check.
-- Clock insertion and flat skew: 823.9 ps and 127.3 ps at SS on build 8b, against 595 and 100 ps. Each trunk and
+- Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against
+  595 and 100 ps. On build 17 the earliest sink is the read clock pin of register file 0, which sits on the root of
+  a local tree, and the latest a candidate buffer entry. Each trunk and
   H-tree stage of about 130 um takes 55 to 65 ps, since the extraction gives the trunk rule's 0.16 um wires the
   resistance of the minimum width, and stage lengths of 100 to 250 um did not lower the insertion
   (runs/top_route_5.rst, runs/top_final_5.rst). Clock-pin slew reached 179.2 ps at TT on 26 pins of build 8b.

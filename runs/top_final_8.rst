@@ -99,5 +99,27 @@ The flat clock-tree check (``make check-clock-tree``, both netlists with the flo
 Build 8b gave 823.9 ps and 127.3 ps. The earliest sink is now a register file's read clock pin, which commit
 ``8b71a38`` put on the root net of a local tree, so that the macros are clocked ahead of the registers.
 
-Not run on build 17 when this record was written: the rest of sign-off (DRC, LVS, IR, routing and the others), the
-flat timing check and the scan check.
+The whole ``signoff`` run (``signoff run signoff/mhv_top.toml -j 3``, ``build/s-top-17``) had passed lock, size,
+structure, equiv, design, crossings, placement, bench, rtl, grid, coverage, power, parasitics, corners and macros
+when this record was written, and had failed these::
+
+   FAIL  lvs          5 of 7 items passed
+         fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS: on M2 at 46.734 111.123 um,
+         on M2 at 46.734 111.663 um, on M2 at 583.674 114.903 um, on M2 at 621.294 120.843 um, on M2 at 621.294
+         121.383 um and 2 more
+         fail shorts: 1 shorts: net15301 to net15426
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 1.8106 % (at most 1.5), 11.4 mV at clock_gate_tap_u_cand_in_g_entry__0___u_entry_gate_u_icg_1
+         (457.38, 136.89)
+         fail drop/VSS: 1.8322 % (at most 1.5), 11.5 mV at clock_tap_0_0 (40.392, 129.6)
+
+The short is one of the router's 30 violations. Why the stream left 7 M2 shapes of the database out of the GDS was
+not traced. The drop fell from 2.54% and 3.41% on build 8g with the register files' place and grid of commit
+``7540e78``, and the worst points are no longer at the register files' cells.
+
+The flat timing check (``make check-flat-timing``, SS, func) gives core clock setup -52.8 ps (the path that
+sign-off names), hold +18.0 ps, whose worst path lies inside ``u_tile4``, and fabric clock setup +732.4 ps and
+hold +45.5 ps.
+
+Not finished when this record was written: the rest of the whole run (DRC, routing, clocks, electrical and the
+others), the flat timing in the shift mode and at FF, and the scan check, which was not started.

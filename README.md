@@ -23,7 +23,9 @@ for each half of the band, blue the load multiplexers at the tile pins and green
   -52.8 ps and hold from -67.1 ps to +4.9 ps on the flow's extraction, with 30 router violations left. Its GDS is
   streamed. Sign-off's timing groups (`build/s-top-17t`) give setup -52.8 ps at SS on 59 endpoints and hold met at
   every corner, with 96 slew misses on nets routed out of the band around the vertex SRAMs and the port-register
-  skew 5 ps over its limit. The rest of sign-off and the flat checks had not run on it at this commit.
+  skew 5 ps over its limit. In the whole `signoff` run (`build/s-top-17`, running at this commit) IR drop (1.81%
+  and 1.83%) and LVS (one short and 7 wires missing from the GDS) fail too, and the flat clock check gives an
+  insertion of 853.8 ps and a skew of 213.8 ps.
 - The best earlier routed top is build 8b, at an older RTL (runs/top_final_4.rst): setup -97.3 ps at SS and hold
   -13.1 ps at FF at sign-off (`build/s-top-8b`), 2 router violations, flat insertion 823.9 ps and skew 127.3 ps.
 
@@ -57,7 +59,9 @@ earlier.
 | Top routability | no overflow, no router violation | build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); build 8b: 2 | runs/top_final_7.rst, runs/top_final_8.rst |
 | Top insertion, pin to any flop | <= 595 ps | 853.8 ps at SS, flat, on build 17 (latest sink a candidate buffer entry); 823.9 ps on build 8b | `make check-clock-tree` on builds 17 and 8b (runs/top_final_8.rst, runs/top_final_4.rst) |
 | Skew across the block, flat | <= 100 ps | 213.8 ps at SS on build 17, from the read clock pin of register file 0 to a candidate buffer entry; 127.3 ps on build 8b | `make check-clock-tree` on builds 17 and 8b |
-| Top static IR drop | <= 1.5% | 2.54% VDD, 3.41% VSS on build 8g, at the reorder-buffer register files; the register files' new place and grid (`7540e78`, builds 11 to 17) has no sign-off figure | `build/s-top-8g` (runs/top_final_3.rst) |
+| Top static IR drop | <= 1.5% | build 17: 1.81% VDD at a clock gate tap in the band, 1.83% VSS by the register files; 2.54% and 3.41% on build 8g before their new place and grid (`7540e78`) | `build/s-top-17` (runs/top_final_8.rst); `build/s-top-8g` |
+| Top LVS | pass | build 17: fails on one short (a router violation) and 7 M2 wires of the database missing from the GDS | `build/s-top-17` |
+| Flat timing, SS, func | setup and hold >= 0 | build 17: core clock setup -52.8 ps, hold +18.0 ps (worst inside a tile, its margin); fabric clock +732.4 and +45.5 ps | `make check-flat-timing` on build 17 |
 | Channels between tiles | <= 12 um | 10.008 um in both rows | `make check-channels` on build 8g |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
 | Fill rate, 60 beats | 76 (transform) and 136 (vertex) cycles at idle, 96 and 256 under dispatch | 60 cycles for transform beats and 117 for vertex beats at idle, 79 and 230 under dispatch | top bench, `test=fill_rate`, `build/s-top-mut5` |
@@ -106,8 +110,8 @@ Open:
   endpoints, 96 slew misses at SS and the port-register skew at 63.9 ps against 58.8 ps, and the router left 30
   violations on M6 and V5 in the band, most between the transform SRAMs' write data and the clock trunk. 64 of the
   80 nets with slew misses are routed from the middle gap to east of the vertex SRAMs out of the band, through the
-  channels between tiles and along the die edge. DRC, LVS, IR, the routing check and the flat checks had not run on
-  build 17 at this commit.
+  channels between tiles and along the die edge. The whole `signoff` run on build 17 and its flat timing in the
+  shift mode and at FF were running at this commit.
 - Congestion in the band. Across the vertex SRAMs only M6 runs east to west, and 1,911 nets cross x 685 um over
   `u_vert_ram2` on build 17, 1,535 of them repair-buffer nets. 3,955 of build 17's hold buffers from the repair at
   global route stand in the middle gap between the SRAM groups, the worst at the fill entries' data inputs from the
@@ -116,10 +120,12 @@ Open:
   resistance on the first route than on the last one, which spreads the registers' clocks three to five times
   wider than the placement estimate; the cause was not found, and the repair round reads the placement estimate
   for the clock nets instead (`d9ea4be`, runs/top_final_7.rst).
-- Static IR drop: 2.54% (VDD) and 3.41% (VSS) on build 8g against 1.5%, at the reorder-buffer register files.
-  Commit `7540e78` moves each register file across a VSS bump row and the VDD row above it with M7 straps over it
-  and wider M5, which read 0.67% in a scratch grid study (about 1.2% at sign-off's scale, runs/top_final_4.rst);
-  no routed top with it has been through sign-off's IR check.
+- Static IR drop: 1.81% (VDD) and 1.83% (VSS) on build 17 against 1.5%, with the register files across a VSS bump
+  row and the VDD row above it and their own M7 straps (`7540e78`); 2.54% and 3.41% on build 8g before that. The
+  worst VDD point is now a clock gate tap in the band at x 457 um, the worst VSS point the clock tap by the
+  register files (`build/s-top-17`).
+- LVS on build 17 fails on one short, which is one of the router's violations, and on 7 M2 wires or vias of the
+  database that are missing from the GDS; why the stream left them out was not traced (`build/s-top-17`).
 - Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against
   595 and 100 ps. On build 17 the earliest sink is the read clock pin of register file 0, which sits on the root of
   a local tree, and the latest a candidate buffer entry. Each trunk and

@@ -113,6 +113,15 @@ when this record was written, and had failed these::
          (457.38, 136.89)
          fail drop/VSS: 1.8322 % (at most 1.5), 11.5 mV at clock_tap_0_0 (40.392, 129.6)
 
+   FAIL  gatesim      0 of 22 items passed
+         fail synth/test=workload: fails from seed1: BENCH FAIL, after: MISMATCH at 9.120 ns [] hreadyout 1 hresp 1
+         with no access in its data phase
+
+Every test fails in the same way on the synthesized and on the routed netlist, and passes every later check (the
+workload run: 273 checks, 4.00 cycles a candidate). The bench checks the response from four hclk edges after the
+fabric reset falls, and the AHB-Lite response registers take no reset. Build 8g's netlists passed the same runs
+(``build/s-top-8g``); what changed between them was not traced.
+
 The short is one of the router's 30 violations. Why the stream left 7 M2 shapes of the database out of the GDS was
 not traced. The drop fell from 2.54% and 3.41% on build 8g with the register files' place and grid of commit
 ``7540e78``, and the worst points are no longer at the register files' cells.

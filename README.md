@@ -24,7 +24,8 @@ for each half of the band, blue the load multiplexers at the tile pins and green
   streamed. Sign-off's timing groups (`build/s-top-17t`) give setup -52.8 ps at SS on 59 endpoints and hold met at
   every corner, with 96 slew misses on nets routed out of the band around the vertex SRAMs and the port-register
   skew 5 ps over its limit. In the whole `signoff` run (`build/s-top-17`, running at this commit) IR drop (1.81%
-  and 1.83%) and LVS (one short and 7 wires missing from the GDS) fail too, and the flat clock check gives an
+  and 1.83%), LVS (one short and 7 wires missing from the GDS) and gate-level simulation (one reset-time mismatch
+  in every test) fail too, and the flat clock check gives an
   insertion of 853.8 ps and a skew of 213.8 ps.
 - The best earlier routed top is build 8b, at an older RTL (runs/top_final_4.rst): setup -97.3 ps at SS and hold
   -13.1 ps at FF at sign-off (`build/s-top-8b`), 2 router violations, flat insertion 823.9 ps and skew 127.3 ps.
@@ -124,6 +125,10 @@ Open:
   row and the VDD row above it and their own M7 straps (`7540e78`); 2.54% and 3.41% on build 8g before that. The
   worst VDD point is now a clock gate tap in the band at x 457 um, the worst VSS point the clock tap by the
   register files (`build/s-top-17`).
+- Gate-level simulation on build 17 fails every top bench test on the synthesized and the routed netlist with one
+  mismatch at 9.120 ns: hreadyout 1 and hresp 1 on an idle bus four hclk edges after the fabric reset falls. Every
+  later check passes. The AHB-Lite response registers take no reset, and why build 8g's netlist passed the same
+  runs was not traced (`build/s-top-17`).
 - LVS on build 17 fails on one short, which is one of the router's violations, and on 7 M2 wires or vias of the
   database that are missing from the GDS; why the stream left them out was not traced (`build/s-top-17`).
 - Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against

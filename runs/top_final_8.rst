@@ -119,8 +119,11 @@ when this record was written, and had failed these::
 
 Every test fails in the same way on the synthesized and on the routed netlist, and passes every later check (the
 workload run: 273 checks, 4.00 cycles a candidate). The bench checks the response from four hclk edges after the
-fabric reset falls, and the AHB-Lite response registers take no reset. Build 8g's netlists passed the same runs
-(``build/s-top-8g``); what changed between them was not traced.
+fabric reset falls, and the AHB-Lite response registers take no reset. By the RTL, a start with
+``hreadyout_q`` low and ``pending_q`` high gives hreadyout 1 and hresp 1 one edge after the synchronized reset has
+cleared ``pending_q``, on the fourth edge, against the interface specification's OKAY with ``hreadyout`` high on an
+idle bus throughout the synchronized reset. That is reasoning and was not traced in the simulation. Build 8g's
+netlists passed the same runs (``build/s-top-8g``), so the outcome follows the registers' random start.
 
 The short is one of the router's 30 violations. Why the stream left 7 M2 shapes of the database out of the GDS was
 not traced. The drop fell from 2.54% and 3.41% on build 8g with the register files' place and grid of commit

@@ -127,8 +127,11 @@ Open:
   register files (`build/s-top-17`).
 - Gate-level simulation on build 17 fails every top bench test on the synthesized and the routed netlist with one
   mismatch at 9.120 ns: hreadyout 1 and hresp 1 on an idle bus four hclk edges after the fabric reset falls. Every
-  later check passes. The AHB-Lite response registers take no reset, and why build 8g's netlist passed the same
-  runs was not traced (`build/s-top-17`).
+  later check passes. The AHB-Lite response registers take no reset, and by the RTL a start with `hreadyout_q` low
+  and `pending_q` high gives that state one edge after the synchronized reset clears `pending_q`, while the
+  interface specification asks for OKAY and `hreadyout` high on an idle bus throughout the synchronized reset.
+  This is reasoning, not traced in the simulation; build 8g's netlists passed the same runs. Resetting the two
+  response registers is an open RTL change for the next build (`build/s-top-17`).
 - LVS on build 17 fails on one short, which is one of the router's violations, and on 7 M2 wires or vias of the
   database that are missing from the GDS; why the stream left them out was not traced (`build/s-top-17`).
 - Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against

@@ -99,9 +99,9 @@ Closed:
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
-- CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit `151e0bc` with an empty HOME in 15 min
-  50 s on this machine, beside the top's routed ECO; its `signoff` run of the top's mutants (1.6d) caught 25 of 30
-  again.
+- CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc` and `6587a39` with an empty
+  HOME in 15 min 50 s and 12 min 25 s on this machine, beside the top's routed ECO and its sign-off run; its
+  `signoff` run of the top's mutants (1.6d) caught 25 of 30 again.
 
 Open:
 

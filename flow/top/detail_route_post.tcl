@@ -19,9 +19,15 @@ proc top_eco_counts {label} {
   return [expr {$slew + $capacitance + ($setup < 0) + ($hold < 0)}]
 }
 
-proc top_eco_extract {spef} {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
+# The extraction runs in a process of its own on a written copy, because extract_parasitics
+# drops the router's patches from the database that it works on, and this session's database
+# is the one the flow writes. Build 17's routed top held 94,289 patch shapes before its in-session
+# extraction and none after it, and sign-off then counted 39,761 M2 minimum-area violations.
+proc top_eco_extract {odb spef} {
+  orfs_write_db $odb
+  set ::env(TOP_EXTRACT_ODB) $odb
+  set ::env(TOP_EXTRACT_SPEF) $spef
+  exec openroad -no_splash -no_init -exit $::env(TOP_FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $spef
   }
@@ -33,9 +39,7 @@ if {!$::env(TOP_ECO)} {
 }
 
 # routed top as it stands
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
-define_process_corner -ext_model_index 0 X
-top_eco_extract $::env(RESULTS_DIR)/5_2_route_before_eco.spef
+top_eco_extract $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route_before_eco.spef
 if {[top_eco_counts before] == 0} {
   puts "top eco: nothing to repair"
   return
@@ -127,5 +131,5 @@ if {![info exists ::all_args]} {
 }
 log_cmd detailed_route {*}$::all_args
 
-top_eco_extract $::env(RESULTS_DIR)/5_2_route_after_eco.spef
+top_eco_extract $::env(RESULTS_DIR)/5_2_route_eco.odb $::env(RESULTS_DIR)/5_2_route_after_eco.spef
 top_eco_counts after

@@ -125,6 +125,30 @@ cleared ``pending_q``, on the fourth edge, against the interface specification's
 idle bus throughout the synchronized reset. That is reasoning and was not traced in the simulation. Build 8g's
 netlists passed the same runs (``build/s-top-8g``), so the outcome follows the registers' random start.
 
+   OPEN  routing      3 of 22 items passed
+         fail rules/Corner_Spacing/M2: 846 in .../routing/violations.txt
+         fail rules/Corner_Spacing/M3: 5162 in .../routing/violations.txt
+
+Sign-off's routing rules found far more than the router's last report:
+
+=================== ========================================================= =========
+Rule                Layers                                                    Count
+=================== ========================================================= =========
+minimum area        M2 39,761, M4 6,313, M3 3,951, M5 3,436, M6 356            53,817
+corner spacing      M3 5,162, M4 2,564, M2 846, M5 736, M6 18, M7 8            9,334
+end of line, metal  M3, M4, M6                                                30
+spacing
+short               M6                                                        1
+=================== ========================================================= =========
+
+The routed database from before the ECO (``5_2_route_unrepaired.odb``) holds 94,289 patch shapes in its nets'
+wires. The same database after ``extract_parasitics`` in a scratch session holds none, and neither does
+``6_final.def``: the ECO's extraction in the route's session dropped every router patch, and the flow then wrote
+that database. The patches are the router's fixes for minimum area, so that loss accounts for the first row.
+Whether the corner-spacing violations come from it too was not traced. Commit ``1ec7b60`` runs the ECO's
+extractions in a process of their own on a written copy (``flow/top/extract.tcl``, run alone on this database);
+the hook as a whole first runs on the next build.
+
 The short is one of the router's 30 violations. Why the stream left 7 M2 shapes of the database out of the GDS was
 not traced. The drop fell from 2.54% and 3.41% on build 8g with the register files' place and grid of commit
 ``7540e78``, and the worst points are no longer at the register files' cells.

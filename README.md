@@ -24,8 +24,9 @@ for each half of the band, blue the load multiplexers at the tile pins and green
   streamed. Sign-off's timing groups (`build/s-top-17t`) give setup -52.8 ps at SS on 59 endpoints and hold met at
   every corner, with 96 slew misses on nets routed out of the band around the vertex SRAMs and the port-register
   skew 5 ps over its limit. In the whole `signoff` run (`build/s-top-17`, running at this commit) IR drop (1.81%
-  and 1.83%), LVS (one short and 7 wires missing from the GDS) and gate-level simulation (one reset-time mismatch
-  in every test) fail too, and the flat clock check gives an
+  and 1.83%), routing (53,817 minimum-area violations from router patches that the ECO's extraction dropped), LVS
+  (one short and 7 wires missing from the GDS) and gate-level simulation (one reset-time mismatch in every test)
+  fail too, and the flat clock check gives an
   insertion of 853.8 ps and a skew of 213.8 ps.
 - The best earlier routed top is build 8b, at an older RTL (runs/top_final_4.rst): setup -97.3 ps at SS and hold
   -13.1 ps at FF at sign-off (`build/s-top-8b`), 2 router violations, flat insertion 823.9 ps and skew 127.3 ps.
@@ -57,7 +58,7 @@ earlier.
 | Top hold | slack >= 0 | build 17: +34.3, +16.4 and +4.9 ps at SS, TT and FF, both modes; build 8b: -13.1 ps at FF, -0.2 ps at TT | `build/s-top-17t`; `build/s-top-8b` |
 | Top slew | within the library limits | build 17: 96 pins over at SS, 71 at TT, 66 at FF, worst 1,274 ps against 320 ps, 64 of their 80 nets routed out of the band; build 8b: 28 at SS | `build/s-top-17t`; `build/s-top-8b` |
 | Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 17: 43.2 ps; 63.9 ps at SS and 71.3 ps at FF on 72 and 144 of 1,723 port registers (the candidate buffer's entries) | `build/s-top-17t` |
-| Top routability | no overflow, no router violation | build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); build 8b: 2 | runs/top_final_7.rst, runs/top_final_8.rst |
+| Top routability | no overflow, no router violation | build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
 | Top insertion, pin to any flop | <= 595 ps | 853.8 ps at SS, flat, on build 17 (latest sink a candidate buffer entry); 823.9 ps on build 8b | `make check-clock-tree` on builds 17 and 8b (runs/top_final_8.rst, runs/top_final_4.rst) |
 | Skew across the block, flat | <= 100 ps | 213.8 ps at SS on build 17, from the read clock pin of register file 0 to a candidate buffer entry; 127.3 ps on build 8b | `make check-clock-tree` on builds 17 and 8b |
 | Top static IR drop | <= 1.5% | build 17: 1.81% VDD at a clock gate tap in the band, 1.83% VSS by the register files; 2.54% and 3.41% on build 8g before their new place and grid (`7540e78`) | `build/s-top-17` (runs/top_final_8.rst); `build/s-top-8g` |
@@ -132,6 +133,11 @@ Open:
   interface specification asks for OKAY and `hreadyout` high on an idle bus throughout the synchronized reset.
   This is reasoning, not traced in the simulation; build 8g's netlists passed the same runs. Resetting the two
   response registers is an open RTL change for the next build (`build/s-top-17`).
+- Sign-off's routing rules on build 17 count 53,817 minimum-area and 9,334 corner-spacing violations. The routed
+  ECO's extraction in the route's session had dropped every router patch from the database (94,289 patch shapes
+  before it, none in the final DEF), which accounts for the minimum-area count; commit `1ec7b60` moves that
+  extraction into a process of its own, and the next build is the first to run it. Whether the corner-spacing
+  violations have the same cause was not traced.
 - LVS on build 17 fails on one short, which is one of the router's violations, and on 7 M2 wires or vias of the
   database that are missing from the GDS; why the stream left them out was not traced (`build/s-top-17`).
 - Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against

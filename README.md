@@ -31,8 +31,9 @@ for each half of the band, blue the load multiplexers at the tile pins and green
 - The best earlier routed top is build 8b, at an older RTL (runs/top_final_4.rst): setup -97.3 ps at SS and hold
   -13.1 ps at FF at sign-off (`build/s-top-8b`), 2 router violations, flat insertion 823.9 ps and skew 127.3 ps.
 
-Figures name their run. Those of the tile come from commit `151e0bc`, those of the top from commit `96e9818` and
-earlier.
+Figures name their run. Those of the tile come from commit `151e0bc`. Build 17 was routed at commit `96e9818`, and
+its sign-off runs started at commits `acf4f7a` (`build/s-top-17t`) and `a0bb857` (`build/s-top-17`), which change
+only records and the pending list; the flow change of `1ec7b60` came after them.
 
 ## Targets and results
 

@@ -153,9 +153,20 @@ The short is one of the router's 30 violations. Why the stream left 7 M2 shapes 
 not traced. The drop fell from 2.54% and 3.41% on build 8g with the register files' place and grid of commit
 ``7540e78``, and the worst points are no longer at the register files' cells.
 
-The flat timing check (``make check-flat-timing``, SS, func) gives core clock setup -52.8 ps (the path that
-sign-off names), hold +18.0 ps, whose worst path lies inside ``u_tile4``, and fabric clock setup +732.4 ps and
-hold +45.5 ps.
+The flat timing check (``make check-flat-timing``, both netlists with each level's SPEF from the flow):
 
-Not finished when this record was written: the rest of the whole run (DRC, routing, clocks, electrical and the
-others), the flat timing in the shift mode and at FF, and the scan check, which was not started.
+================================== ===================== ===================== ===================== =====================
+Figure                             SS func               SS shift              FF func               FF shift
+================================== ===================== ===================== ===================== =====================
+core clock setup                   -52.8 ps              +4,322.0 ps           +182.6 ps             +4,535.8 ps
+core clock hold                    +18.0 ps              +18.0 ps              +4.9 ps               +4.9 ps
+hold inside the tiles              +18.0 ps              +18.0 ps              +6.5 ps               +6.5 ps
+fabric clock setup, hold           +732.4, +45.5 ps      +4,482.4, +45.5 ps    +962.2, +15.7 ps      +4,712.2, +15.7 ps
+core clock skew                    213.8 ps              213.8 ps              156.5 ps              156.5 ps
+================================== ===================== ===================== ===================== =====================
+
+The setup path is the one that sign-off names. The worst hold inside the tiles is in ``u_tile4``, at the scan
+inputs of the scratch words.
+
+Not finished when this record was written: the DRC check of the whole run, and with it the run's verdict. The
+scan shift check was not run on build 17.

@@ -64,7 +64,7 @@ only records and the pending list; the flow change of `1ec7b60` came after them.
 | Skew across the block, flat | <= 100 ps | 213.8 ps at SS on build 17, from the read clock pin of register file 0 to a candidate buffer entry; 127.3 ps on build 8b | `make check-clock-tree` on builds 17 and 8b |
 | Top static IR drop | <= 1.5% | build 17: 1.81% VDD at a clock gate tap in the band, 1.83% VSS by the register files; 2.54% and 3.41% on build 8g before their new place and grid (`7540e78`) | `build/s-top-17` (runs/top_final_8.rst); `build/s-top-8g` |
 | Top LVS | pass | build 17: fails on one short (a router violation) and 7 M2 wires of the database missing from the GDS | `build/s-top-17` |
-| Flat timing, SS, func | setup and hold >= 0 | build 17: core clock setup -52.8 ps, hold +18.0 ps (worst inside a tile, its margin); fabric clock +732.4 and +45.5 ps | `make check-flat-timing` on build 17 |
+| Flat timing, func and shift, SS and FF | setup and hold >= 0 | build 17: core clock setup -52.8 ps at SS in func (shift met); hold +18.0 ps at SS and +4.9 ps at FF, inside the tiles +18.0 and +6.5 ps; fabric clock hold +45.5 and +15.7 ps; skew 213.8 ps at SS, 156.5 ps at FF | `make check-flat-timing` on build 17 |
 | Channels between tiles | <= 12 um | 10.008 um in both rows | `make check-channels` on build 8g |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
 | Fill rate, 60 beats | 76 (transform) and 136 (vertex) cycles at idle, 96 and 256 under dispatch | 60 cycles for transform beats and 117 for vertex beats at idle, 79 and 230 under dispatch | top bench, `test=fill_rate`, `build/s-top-mut5` |
@@ -113,8 +113,8 @@ Open:
   endpoints, 96 slew misses at SS and the port-register skew at 63.9 ps against 58.8 ps, and the router left 30
   violations on M6 and V5 in the band, most between the transform SRAMs' write data and the clock trunk. 64 of the
   80 nets with slew misses are routed from the middle gap to east of the vertex SRAMs out of the band, through the
-  channels between tiles and along the die edge. The whole `signoff` run on build 17 and its flat timing in the
-  shift mode and at FF were running at this commit.
+  channels between tiles and along the die edge. Flat timing in both modes at SS and FF fails only on that setup
+  path and on the skew (`make check-flat-timing`).
 - Congestion in the band. Across the vertex SRAMs only M6 runs east to west, and 1,911 nets cross x 685 um over
   `u_vert_ram2` on build 17, 1,535 of them repair-buffer nets. 3,955 of build 17's hold buffers from the repair at
   global route stand in the middle gap between the SRAM groups, the worst at the fill entries' data inputs from the

@@ -26,8 +26,8 @@ for each half of the band, blue the load multiplexers at the tile pins and green
   skew 5 ps over its limit. In the whole `signoff` run (`build/s-top-17`, running at this commit) IR drop (1.81%
   and 1.83%), routing (53,817 minimum-area violations from router patches that the ECO's extraction dropped), LVS
   (one short and 7 wires missing from the GDS) and gate-level simulation (one reset-time mismatch in every test)
-  fail too, and the flat clock check gives an
-  insertion of 853.8 ps and a skew of 213.8 ps.
+  fail too; its DRC check was still running. The flat checks give an insertion of 853.8 ps and a skew of 213.8 ps,
+  and flat timing fails only on the same setup path and the skew.
 - The best earlier routed top is build 8b, at an older RTL (runs/top_final_4.rst): setup -97.3 ps at SS and hold
   -13.1 ps at FF at sign-off (`build/s-top-8b`), 2 router violations, flat insertion 823.9 ps and skew 127.3 ps.
 

@@ -168,5 +168,5 @@ core clock skew                    213.8 ps              213.8 ps              1
 The setup path is the one that sign-off names. The worst hold inside the tiles is in ``u_tile4``, at the scan
 inputs of the scratch words.
 
-Not finished when this record was written: the DRC check of the whole run, and with it the run's verdict. The
-scan shift check was not run on build 17.
+Not finished: the DRC check of the whole run had done 295 of its 622 windows in 96 minutes when this record was
+written and could not end in this stop, so the run has no verdict. The scan shift check was not run on build 17.

@@ -23,10 +23,11 @@ for each half of the band, blue the load multiplexers at the tile pins and green
   -52.8 ps and hold from -67.1 ps to +4.9 ps on the flow's extraction, with 30 router violations left. Its GDS is
   streamed. Sign-off's timing groups (`build/s-top-17t`) give setup -52.8 ps at SS on 59 endpoints and hold met at
   every corner, with 96 slew misses on nets routed out of the band around the vertex SRAMs and the port-register
-  skew 5 ps over its limit. In the whole `signoff` run (`build/s-top-17`, running at this commit) IR drop (1.81%
+  skew 5 ps over its limit. In the whole `signoff` run (`build/s-top-17`) IR drop (1.81%
   and 1.83%), routing (53,817 minimum-area violations from router patches that the ECO's extraction dropped), LVS
   (one short and 7 wires missing from the GDS) and gate-level simulation (one reset-time mismatch in every test)
-  fail too; its DRC check was still running. The flat checks give an insertion of 853.8 ps and a skew of 213.8 ps,
+  fail too; its DRC check had done 295 of its 622 windows in 96 minutes and could not end in this stop, so the run
+  has no verdict. The flat checks give an insertion of 853.8 ps and a skew of 213.8 ps,
   and flat timing fails only on the same setup path and the skew.
 - The best earlier routed top is build 8b, at an older RTL (runs/top_final_4.rst): setup -97.3 ps at SS and hold
   -13.1 ps at FF at sign-off (`build/s-top-8b`), 2 router violations, flat insertion 823.9 ps and skew 127.3 ps.

@@ -117,7 +117,7 @@ Open:
   channels between tiles and along the die edge. Flat timing in both modes at SS and FF fails only on that setup
   path and on the skew (`make check-flat-timing`).
 - Congestion in the band. Across the vertex SRAMs only M6 runs east to west, and 1,911 nets cross x 685 um over
-  `u_vert_ram2` on build 17, 1,535 of them repair-buffer nets. 3,955 of build 17's hold buffers from the repair at
+  `u_vert_ram2` on build 14r1's repaired placement, 1,535 of them repair-buffer nets. 3,955 of build 17's hold buffers from the repair at
   global route stand in the middle gap between the SRAM groups, the worst at the fill entries' data inputs from the
   fill port (runs/top_final_7.rst). The buffered nets were not followed to their sources.
 - The first global route's clock estimate. On build 16 the H-tree nets carry about 45% more capacitance and

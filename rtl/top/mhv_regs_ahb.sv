@@ -42,6 +42,7 @@ module mhv_regs_ahb (
   logic        error_start;
   logic        error_second;
 
+  logic        reset_error_q;
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
@@ -126,13 +127,22 @@ module mhv_regs_ahb (
     end
   end
 
+  // first cycle of the ERROR given to an access selected in the synchronized reset
+  // Its next state needs no reset: it is low after any edge on an idle bus.
+  always_ff @(posedge hclk) begin
+    reset_error_q <= !hrst_n & take;
+  end
+
   // response registers
-  // these take no reset: while the synchronized reset is asserted their next state comes from the bus inputs, the
-  // pending flag and hreadyout_q, so any access selected then ends with a two-cycle ERROR and an idle bus sees OKAY
+  // These take no reset value of their own. While the synchronized reset is asserted their next state comes only
+  // from the address phase and reset_error_q, never from the state before the reset, so from the first edge of the
+  // reset an idle bus sees hreadyout high and OKAY whatever the start state, and any access selected in the reset
+  // ends with a two-cycle ERROR. An access in progress when the reset arrives is abandoned: its data phase ends at
+  // that edge with hreadyout high and OKAY, and a read returns no defined data.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      hreadyout_q <= !take & !pending_q;
-      hresp_q <= take | (!hready & !hreadyout_q);
+      hreadyout_q <= !take;
+      hresp_q <= take | reset_error_q;
     end else if (take & held_q) begin
       hreadyout_q <= 1'b0;
       hresp_q <= 1'b1;

@@ -86,7 +86,8 @@ for {set column 0} {$column < 8} {incr column} {
 # and the fill pins missed setup by up to 416 ps at SS (runs/top_final_1.rst). In the channel
 # M3, M5 and M7 run straight up to the band. The pins are placed here, ahead of the pin placer,
 # which keeps placed pins where they are: every second track of each layer, kept clear of the
-# tile edges and of the channel's M5 and M7 straps, M7 first for the control pins.
+# tile edges and of the channel's M5 and M7 straps, M7 first for the control pins. The clearance is
+# 0.2 um: at 0.3 um the 10.02 um channel of the 54% tile held 267 slots for the 268 fill pins.
 proc channel_slots {block layer_name low high clearance} {
   set tech [$block getTech]
   set layer [$tech findLayer $layer_name]
@@ -128,7 +129,7 @@ set fill_names [concat [port_names {fill_valid fill_ready}] [port_names {fill_ad
 set fill_slots {}
 # pin length from each layer's minimum area, rounded up to twice the track pitch
 foreach {layer_name length} {M7 0.070 M5 0.096 M3 0.072} {
-  foreach x [channel_slots $block $layer_name $channel_low $channel_high [expr {round(0.3 * $dbu)}]] {
+  foreach x [channel_slots $block $layer_name $channel_low $channel_high [expr {round(0.2 * $dbu)}]] {
     lappend fill_slots [list $layer_name $x $length]
   }
 }

@@ -14,8 +14,16 @@ foreach inst [$block getInsts] {
     dict lappend ::tree_taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
+# Each placed tree buffer also keeps the other tree buffers TOP_TREE_BUFFER_PAD um away on its
+# own row and on the rows above and below it, which share its rails. On build 17 the first
+# buffer of the west H-tree half, the level-2 buffer of columns 2 and 3 and the first buffers
+# of three clock gate taps all aimed at x 448 um, over the first transform SRAM, and stood
+# together at 457 um on two rows by the middle of the band, where all 12 points of the static
+# drop over 1.5% on VDD lay (11.4 mV, build/s-top-17).
+set ::tree_keepout {}
+set ::tree_pad [expr {round($::env(TOP_TREE_BUFFER_PAD) * $dbu)}]
 proc free_site {block x y width} {
-  global tree_taken
+  global tree_taken tree_keepout tree_pad
   set best ""
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -27,8 +35,15 @@ proc free_site {block x y width} {
       set start [expr {$start + $site}]
     }
     set row_y [$box yMin]
+    set spans {}
     if {[dict exists $tree_taken $row_y]} {
-      foreach span [lsort -integer -index 0 [dict get $tree_taken $row_y]] {
+      lappend spans {*}[dict get $tree_taken $row_y]
+    }
+    if {[dict exists $tree_keepout $row_y]} {
+      lappend spans {*}[dict get $tree_keepout $row_y]
+    }
+    if {$spans ne ""} {
+      foreach span [lsort -integer -index 0 $spans] {
         lassign $span low high
         if {$start < $high && $start + $width > $low} {
           set start [expr {$origin + (($high - $origin + $site - 1) / $site) * $site}]
@@ -40,14 +55,17 @@ proc free_site {block x y width} {
     }
     set cost [expr {abs($start + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $start $row_y [$row getOrient]]
+      set best [list $cost $start $row_y [$row getOrient] [$box dy]]
     }
   }
   if {$best eq ""} {
     error "clock tree: no free site near [expr {double($x) / [$block getDbUnitsPerMicron]}] um"
   }
-  lassign $best cost start row_y orient
+  lassign $best cost start row_y orient row_height
   dict lappend tree_taken $row_y [list $start [expr {$start + $width}]]
+  foreach near [list [expr {$row_y - $row_height}] $row_y [expr {$row_y + $row_height}]] {
+    dict lappend tree_keepout $near [list [expr {$start - $tree_pad}] [expr {$start + $width + $tree_pad}]]
+  }
   return [list $start $row_y $orient]
 }
 

@@ -86,6 +86,8 @@ export SKIP_REPORT_METRICS = 1
 # The trunk and H-tree are placed by script and the tree builder adds only the local trees.
 # Timing is repaired once the SDC is read again on the built tree.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+# no two trunk or H-tree buffers within this many um on the same row or on rows that share its rails
+export TOP_TREE_BUFFER_PAD ?= 2.0
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

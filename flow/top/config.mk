@@ -47,8 +47,11 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 # A band of 95.6 um (the 4:1 outline around the tiles) overflowed in global routing at the
 # SRAM group by 134,000 to 187,000 before iterations and never converged; a channel of
 # 22 um beside the vertex SRAMs (band 110.2 um, die widened by 58 um) routed with no
-# overflow (runs/top_route_3.rst).
-TOP_BAND_CHANNEL ?= 22
+# overflow (runs/top_route_3.rst). Build 17 routed at 22 um, but 64 of the 80 nets with slew misses left the
+# band round the vertex SRAMs, and build 18 (22 um) still had 206 overflow on M6 and M7 after the first route's 30
+# iterations. At 32 um (band 120.15 um, die 1119.96 x 279.99 um, build 19) the first route ended without overflow
+# in 4 minutes, and the last one at setup -138.7 ps against build 17's -364.9 ps (runs/top_route_6.rst).
+TOP_BAND_CHANNEL ?= 32
 export TOP_BAND_CHANNEL
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl

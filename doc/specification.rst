@@ -254,9 +254,12 @@ The top is a 4:1 rectangle with eight tiles in each of two rows and 10 um channe
 12 um). The south row is placed in R0
 and the north row in MX, so all tile pins face the band between the rows. With the tile of 117.180 x 78.840 um the
 rows are about 1,008 um long. The 4:1 outline around them would leave a band of 92.7 um. With the first
-outline's band of 95.6 um global routing did not converge at the SRAM group, so the band must hold a vertex SRAM with its halos and a 22 um routing channel
-(110 um). The die is therefore 1080.00 x 270.00 um with a band of 110.16 um, and the 70 um of extra width lie at
-the west end, west of the first tile column, where the commit logic and the register files use them. The band holds, from west to east, the
+outline's band of 95.6 um global routing did not converge at the SRAM group, so the band must hold a vertex SRAM with
+its halos and a routing channel beside it. With a 22 um channel (band 110.16 um, die 1080.00 x 270.00 um) the router
+carried nets round the vertex SRAMs out of the band on build 17, and the first global route of build 18 kept 206
+overflow on M6 and M7 after its 30 iterations; with 32 um (build 19) it ended without overflow (runs/top_route_6.rst).
+The channel is therefore 32 um, the band 120.15 um, and the die 1119.96 x 279.99 um, with the 110 um of extra width
+at the west end, west of the first tile column, where the commit logic and the register files use them. The band holds, from west to east, the
 candidate, result and commit logic with the two register files, then the dispatch controller with the six cache
 SRAMs at the middle of the band, each with its capture registers at its pin edge, and the gather chain along its
 length. The three transform SRAMs face west and the three vertex SRAMs east, on either side of a 40 um gap over
@@ -342,8 +345,8 @@ tile boundary budget              588 ps each side          half the period
 insertion delay                   567 ps with derate        400 ps top and 140 ps tile, 5% late derate
 static drop                       0.5% tile, 1.5% top       2% per rail in all
 tile outline                      117.180 x 78.840 um       4,764 um2 routed / 0.54 at 1.5:1, 1.08 um margin
-top outline                       1080.00 x 270.00 um       4:1, set by the band; two rows of eight tiles with 10 um channels
-band height                       110.16 um                 vertex SRAM 84 um, halos 2 x 2 um, 22 um routing channel
+top outline                       1119.96 x 279.99 um       4:1, set by the band; two rows of eight tiles with 10 um channels
+band height                       120.15 um                 vertex SRAM 84 um, halos 2 x 2 um, 32 um routing channel
 ================================= ========================= =====================================================
 
 The counts of each level at the first synthesis, and the outlines that follow from the first placed tile, are

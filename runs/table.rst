@@ -50,6 +50,10 @@ top_final_7 (17)   top   global route R  -364.9   -2,250    -8.2      0         
 top_final_8 (17)   top   detail pass 16  --       --        --        0          26     --         top_final_8.rst
 top_final_8 (17)   top   routed ECO      -52.8    -53       +4.9      0          30     --         top_final_8.rst
 tile_final_4       tile  routed, GDS     +4.5     0         +6.5      0          0      4,722 um2  tile_final_4.rst
+top_route_6 (18)   top   global route 0  --       --        --        206        --     --         top_route_6.rst
+top_route_6 (18c)  top   global route 1  -84.3    -738      +25.0     0          --     --         top_route_6.rst
+top_route_6 (19)   top   global route 1  -102.6   -2,073    +25.0     0          --     --         top_route_6.rst
+top_route_6 (19)   top   global route R  -138.7   -2,915    -4.8      0          --     6,991 um2  top_route_6.rst
 ================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -84,3 +88,7 @@ The row of ``tile_final_4`` is the tile at the 54% outline, from sign-off (``bui
 
 Rows of ``top_final_8``: build 17's detailed route after its 17th pass (detail pass 16) and after the routed ECO
 and its route, on the ECO's extraction in the flow with the slow and fast corners loaded together.
+
+Rows of ``top_route_6``: the first routes of builds 18, 18c and 19 at the 54% tile, before repair (0), after the
+repair round (1; hold is the repair margin, at FF on the estimate) and the last route (R). Build 18 stopped after its
+first route.

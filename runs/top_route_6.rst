@@ -1,5 +1,5 @@
 Top, builds 18 and 19: the 54% tile, the band channel and the tree buffer pad, to global route
-=============================================================================================
+==============================================================================================
 
 Builds 18 and 19 are the first tops around the 54% tile (``build/mhv_tile``, signed off as ``build/s-tile-5``),
 synthesized at commit ``06baca8``, whose AHB-Lite response registers take a next state in the fabric reset that

@@ -1,12 +1,13 @@
-# Leaf buffers of the tree builder (clkbuf_leaf_*) with more than max_sinks flops get a twin
-# on the same input net, and each takes the half of the flops on its side of the longer
-# extent. The depth of the tree stays the same. Returns how many leaves were split.
-proc split_large_clock_leaves {master_name max_sinks} {
+# Buffers of the tree builder whose names match pattern and that have more than max_sinks
+# sinks get a twin on the same input net, and each takes the half of the sinks on its side of
+# the longer extent. The depth of the tree stays the same. Returns how many were split.
+# Leaf buffers (clkbuf_leaf_*) are split this way.
+proc split_clock_buffers {pattern master_name max_sinks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set split 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+    if {![string match $pattern [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -50,4 +51,17 @@ proc split_large_clock_leaves {master_name max_sinks} {
     incr split
   }
   return $split
+}
+
+proc split_large_clock_leaves {master_name max_sinks} {
+  return [split_clock_buffers clkbuf_leaf_* $master_name $max_sinks]
+}
+
+# Buffers between the root and the leaves (clkbuf_1_* and deeper) with more than max_sinks
+# sinks get a twin in the same way, after the leaves are split. On the routed 54% tile each of
+# the four buffers under the root drove 19 leaves over 60 fF of M4 and M5: 30 to 38 ps of wire
+# delay and 116 to 134 ps of slew at the leaf inputs, where the leaves then took 37 to 40 ps,
+# for 152.2 ps from the pin to the latest flop at SS against the 140 ps budget.
+proc split_wide_clock_branches {master_name max_sinks} {
+  return [split_clock_buffers {clkbuf_[1-9]*} $master_name $max_sinks]
 }

@@ -67,6 +67,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 export TILE_CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export TILE_CLOCK_LEAF_SINKS = 30
+# Splitting the buffers under the root as well (TILE_CLOCK_BRANCH_SINKS=10) took the routed tile from 115.5-152.2 ps
+# to 118.2-140.8 ps from the pin to the flops at SS and its skew from 36.7 to 22.6 ps, on a trial copy whose ECO did
+# not finish (runs/tile_final_5.rst). It stays off (0) until a tile built with it is signed off.
+export TILE_CLOCK_BRANCH_SINKS ?= 0
 
 # repair after the tree and at global route
 # Hold fell by 6 ps from global route to the routed tile, and a second routing of one

@@ -4,6 +4,9 @@ source $::env(TILE_FLOW_DIR)/clock_gates.tcl
 # tile, and BUFx24 there still left 15. Large leaves are split in two at the same depth.
 source $::env(TILE_FLOW_DIR)/clock_leaves.tcl
 puts "clock leaves: [split_large_clock_leaves $::env(TILE_CLOCK_LEAF_BUFFER) $::env(TILE_CLOCK_LEAF_SINKS)] split"
+if {$::env(TILE_CLOCK_BRANCH_SINKS) > 0} {
+  puts "clock branches: [split_wide_clock_branches $::env(TILE_CLOCK_LEAF_BUFFER) $::env(TILE_CLOCK_BRANCH_SINKS)] split"
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement

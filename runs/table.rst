@@ -52,6 +52,7 @@ top_final_8 (17)   top   routed ECO      -52.8    -53       +4.9      0         
 tile_final_4       tile  routed, GDS     +4.5     0         +6.5      0          0      4,722 um2  tile_final_4.rst
 top_route_6 (18)   top   global route 0  --       --        --        206        --     --         top_route_6.rst
 top_route_6 (18c)  top   global route 1  -84.3    -738      +25.0     0          --     --         top_route_6.rst
+top_route_6 (18c)  top   global route R  --       --        --        148        --     --         top_route_6.rst
 top_route_6 (19)   top   global route 1  -102.6   -2,073    +25.0     0          --     --         top_route_6.rst
 top_route_6 (19)   top   global route R  -138.7   -2,915    -4.8      0          --     6,991 um2  top_route_6.rst
 ================== ===== =============== ======== ========= ========= ========== ====== ========== =====================

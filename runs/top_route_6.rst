@@ -36,19 +36,22 @@ first route overflow               0                 206 (M4 1, M6     0        
 first route time                   --                27 min 20 s       24 min 34 s       4 min 0 s
 repair round, after hold repair    -22.8 ps,         --                -84.3 ps,         -102.6 ps,
 (setup, TNS, slew misses)          -23 ps, 42                          -738 ps, 9        -2,073 ps, 3
-last route: setup, TNS             -364.9 ps,        --                see below         -138.7 ps,
+last route: setup, TNS             -364.9 ps,        --                --                -138.7 ps,
                                    -2,250 ps                                             -2,915 ps
-last route: hold at FF             -8.2 ps           --                                  -4.8 ps
-last route: slew misses            181               --                                  117
-last route overflow                0                 --                                  0
-cells, hold buffers                52,013, 9,507     --                                  52,239, 9,815
-global route stage                 84 min 42 s       stopped           --                32 min 22 s
+last route: hold at FF             -8.2 ps           --                --                -4.8 ps
+last route: slew misses            181               --                --                117
+last route overflow                0                 --                148 (M6 13,       0
+                                                                       M7 135)
+cells, hold buffers                52,013, 9,507     --                --                52,239, 9,815
+global route stage                 84 min 42 s       stopped           stopped           32 min 22 s
 ================================== ================= ================= ================= =================
 
 Build 18's first route ended its 30 extra iterations with 206 overflow, and the flow's incremental route after
 power recovery then left no route for the parasitic estimate, so the stage stopped (``EST-0005``). The only
 difference between builds 18 and 18c is the clock tree's buffer places, so the 22 um channel stands at the edge of
-convergence. At 32 um the first route needed 4 minutes and no iteration-bound overflow was left.
+convergence. Build 18c's first route converged, but its last route, after the repair round, kept 148 overflow
+(M6 13, M7 135), and the flow stopped there (``GRT-0116``). At 32 um the first route needed 4 minutes and the last
+one ended without overflow.
 
 Build 19 goes to detailed route. Its register files stay at x 35.184 um, but with the die 10 um higher they lie
 from y 101.6 to 129.6 um and 155.6 to 183.6 um, against 96.6 to 124.6 and 150.6 to 178.6 um on build 17, so they

@@ -153,7 +153,9 @@ Open:
   point to the same loss: 8,043 of the 8,725 distinct markers in the check's window reports lie within 60 nm of a
   patch of the route before the ECO (a match of places, not a rerun of the check).
 - LVS on build 17 fails on one short, which is one of the router's violations, and on 7 M2 wires or vias of the
-  database that are missing from the GDS; why the stream left them out was not traced (`build/s-top-17`).
+  database that are missing from the GDS (`build/s-top-17`). Each of those places is a scan flop's SI pin where the
+  router's M2 wire ends with a 3 nm piece of zero extension; build 17's GDS, read with KLayout, holds those wires
+  touching the pin metal. Whether the check wants the last piece as a shape of its own was not followed further.
 - Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against
   595 and 100 ps. On build 17 the earliest sink is the read clock pin of register file 0, which sits on the root of
   a local tree, and the latest a candidate buffer entry. Each trunk and

@@ -57,3 +57,46 @@ Build 19 goes to detailed route. Its register files stay at x 35.184 um, but wit
 from y 101.6 to 129.6 um and 155.6 to 183.6 um, against 96.6 to 124.6 and 150.6 to 178.6 um on build 17, so they
 sit 5 um further north of the bump rows at 100, 125, 150 and 175 um that their place was chosen for; the static drop
 at sign-off will tell whether that matters.
+
+Detailed route and routed ECO of build 19
+-----------------------------------------
+
+Build 19's route stage started from ``5_1_grt.odb`` at commit ``982901a`` with 12 threads, with the ECO's
+extractions in a process of their own (``1ec7b60``). The router's violations after each pass (the flow's route
+log), against build 17's:
+
+========== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+pass       1        2        3        4        5        7        10       14       15       17
+========== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+build 19   30,931   9,377    7,964    1,519    512      233      161      96       49       24
+build 17   28,507   8,737    6,911    1,041    554      204      --       30       --       26
+========== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+The first pass took 18 min 38 s (build 17: 20 min 45 s), and the 17 passes about 2 hours. The ECO's extraction of
+the routed top, run in its own process, and its repairs in the route's session gave::
+
+   top eco before: 67 slew and 0 capacitance violations, setup -140.8 ps (TNS -3898 ps), hold -62.5 ps
+   top eco after repair_design: 21 slew and 0 capacitance violations, setup -140.8 ps (TNS -3827 ps), hold -62.5 ps
+   top eco after setup repair: 18 slew and 0 capacitance violations, setup -83.2 ps (TNS -968 ps), hold -62.5 ps
+   top eco after hold repair: 18 slew and 0 capacitance violations, setup -83.2 ps (TNS -968 ps), hold 5.0 ps
+   top eco: 1317 cells new, resized or moved, 1436 wires removed
+
+Against build 17 (150 slew misses and -337.5 ps before its ECO) the routed top starts with fewer slew misses and a
+smaller setup miss, but the setup repair stopped at -83.2 ps, where build 17's reached +5.4 ps. A timing run on
+the route before the ECO with the ECO's own SPEF (a scratch ``report_checks`` at SS) puts all of the 40 worst
+endpoints on the east half's lane registers, ``u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q`` and
+``u_dispatch.g_side[1].ray_lane_q``. The worst, -140.8 ps, starts at ``u_dispatch.extra_tag_low[19]``, behind the
+dispatch slot gate, whose clock arrives at 907.4 ps against 701.8 ps at the lane register: about 205 ps of the
+path's 1,176 ps go to the late launch clock of the gated registers, and five buffers carry the data from the
+dispatch controller to the lane copy east of the SRAM group.
+
+The routed ECO's own route started from 14,312 violations after its first pass (build 17: 7,517).
+
+The tree step had balanced every tap within 826 to 854 ps on the placement estimate (5,806 top registers from
+797.0 to 886.3 ps, the flow's clock tree log): the dispatch slot gate's tap at 849.8 ps with no delay buffer and
+the tap of column 5's lane registers at 849.9 ps with six. On the routed top the first arrives at 907.4 ps and the
+second at 701.8 ps. The gate's tap is a run of four BUFx16f stages of up to 150 um from the H-tree root to the
+gate at the west end, on plain wires, while the lane registers hang on the H-tree's wide wires; so the estimate that
+the taps are balanced on is off by about 200 ps between the two kinds of tap. Which wires the estimate gets wrong
+was not traced. Balancing the taps again on the routed extraction, in the routed ECO, is the change that this
+calls for; it is not made.

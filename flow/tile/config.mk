@@ -90,4 +90,3 @@ export SKIP_BUFFER_REMOVAL = 1
 # A full route moved hold by 11 ps at the scan inputs, so hold is repaired to 12 ps of margin.
 export TILE_ECO_SETUP_MARGIN = 2
 export TILE_ECO_HOLD_MARGIN = 12
-export TILE_ECO_ROUNDS ?= 3

@@ -1,9 +1,27 @@
+# One round of the routed ECO a session (TILE_ECO_ROUND, from 1). The round's result goes to
+# 6_eco_status.txt, "clean" or "misses", and tile.mk starts the next round in a new session
+# while misses are left. Rounds share no session because the extraction at the end of a
+# round leaves the timer in a state that the next round's repair_design refused
+# (EST-0104, inconsistent parasitics state) on a trial copy of the tile (runs/tile_final_5.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 5_route.sdc
 set block [ord::get_db_block]
 source $::env(TILE_FLOW_DIR)/parasitics.tcl
 set_propagated_clock [all_clocks]
-read_extracted_parasitics $::env(RESULTS_DIR)/6_eco_before.spef
+set eco_round_number [expr {[info exists ::env(TILE_ECO_ROUND)] ? $::env(TILE_ECO_ROUND) : 1}]
+set eco_status_file $::env(RESULTS_DIR)/6_eco_status.txt
+file delete -force $eco_status_file
+if {$eco_round_number == 1} {
+  read_extracted_parasitics $::env(RESULTS_DIR)/6_eco_before.spef
+} else {
+  read_extracted_parasitics $::env(RESULTS_DIR)/6_eco_before_$eco_round_number.spef
+}
+
+proc eco_status {status} {
+  set channel [open $::eco_status_file w]
+  puts $channel $status
+  close $channel
+}
 
 proc violation_counts {label} {
   set slew [sta::max_slew_violation_count]
@@ -17,8 +35,9 @@ proc violation_counts {label} {
 
 # Clock slews are settled at the tree (post_cts.tcl) and judged at TT by sign-off, which
 # the flow does not load, so they are no cause for a repair here.
-if {[violation_counts before] == 0} {
+if {[violation_counts "before round $eco_round_number"] == 0} {
   puts "eco: nothing to repair, the routed tile is left as it is"
+  eco_status clean
   exit
 }
 
@@ -27,7 +46,7 @@ if {[violation_counts before] == 0} {
 # routers broke hundreds of nets on this routed database (checkConnectivity), hence the full
 # route. A full route moves slack by up to about 12 ps on this tile (setup in one round; hold
 # from +6.8 to -4.1 ps at scan inputs in another), so the result is measured after each round
-# and the rounds repeat, up to TILE_ECO_ROUNDS, until nothing misses.
+# and the rounds repeat, up to TILE_ECO_ROUNDS (tile.mk), until nothing misses.
 proc eco_round {round} {
   set block [ord::get_db_block]
 
@@ -99,10 +118,10 @@ proc eco_round {round} {
   return [violation_counts "after round $round"]
 }
 
-for {set round 1} {$round <= $::env(TILE_ECO_ROUNDS)} {incr round} {
-  if {[eco_round $round] == 0} {
-    puts "eco: clean after round $round"
-    exit
-  }
+if {[eco_round $eco_round_number] == 0} {
+  puts "eco: clean after round $eco_round_number"
+  eco_status clean
+} else {
+  puts "eco: misses left after round $eco_round_number"
+  eco_status misses
 }
-puts "eco: misses left after $::env(TILE_ECO_ROUNDS) rounds, for sign-off to report"

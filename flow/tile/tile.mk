@@ -37,9 +37,19 @@ tile-route:
 # fill, final report with extraction, and the GDS
 # The ECO runs in a session of its own, because its extraction drops the router's patches
 # from the database, which must then not be written unless it was repaired and routed.
+# Each round runs in a session of its own (eco.tcl), and the rounds stop at the first clean one.
+TILE_ECO_ROUNDS ?= 3
+
 tile-final:
 	$(TILE_FLOW) 6_1_fill
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $(TILE_RESULTS)/6_eco_status.txt
+	round=1; while [ $$round -le $(TILE_ECO_ROUNDS) ]; do \
+		TILE_ECO_ROUND=$$round $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+		test -s $(TILE_RESULTS)/6_eco_status.txt || { echo "tile-final: round $$round wrote no status"; exit 1; }; \
+		grep -qx clean $(TILE_RESULTS)/6_eco_status.txt && break; \
+		round=$$((round + 1)); \
+	done
 	$(TILE_FLOW) finish
 
 tile: tile-final

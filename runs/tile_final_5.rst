@@ -50,7 +50,8 @@ The root now drives eight buffers (43.2 fF, 36.4 ps, and 12.2 ps of wire to the 
 leaves (29.6 fF, 38.4 ps). The latest flop is 0.8 ps over the budget. The routed trial missed setup by 5.27 ps
 before its ECO and by 4.11 ps after the first round; the second round stopped in ``flow/tile/eco.tcl`` with
 ``EST-0104 inconsistent parasitics state`` at ``repair_design``, after the first round's extraction in the same
-session. The signed-off tile needed one round only, so the second round had never run before; this is a fault of
-the project's script, open. The trial is therefore not signed off, and the split stays off in the committed flow
-(``TILE_CLOCK_BRANCH_SINKS ?= 0``). The tile clock target stays missed after three attempts, with the signed-off
-tile at 152.2 ps and the trial at 140.8 ps.
+session. The signed-off tile needed one round only, so the second round had never run before. Commit ``fe8973b`` runs
+each round in a session of its own; round 2 so run on the trial copy took it to setup +6.64 ps and hold +9.07 ps on
+the flow's extraction, with no router violation, and ended the ECO clean. The split stays off in the committed flow
+(``TILE_CLOCK_BRANCH_SINKS ?= 0``) until a tile built with it is signed off. The tile clock target stays missed
+after three attempts, with the signed-off tile at 152.2 ps and the trial at 140.8 ps.

@@ -167,10 +167,11 @@ Open:
   (runs/tile_final_1.rst), nor did the smaller outline (143.2 ps on the first one). On the routed tile each of the
   four buffers under the root drives 19 leaves over 60 fF, with 30 to 38 ps of wire and 116 to 134 ps of slew at the
   leaf inputs. A third attempt split those buffers like the leaves: 118.2 to 140.8 ps and 22.6 ps of skew on a
-  routed copy, still 0.8 ps over, and that copy's ECO stopped in its second round on a fault of `flow/tile/eco.tcl`
-  (`EST-0104` after the first round's extraction in the same session; one round had always sufficed before), so it
-  is not signed off and the split stays off in the flow (runs/tile_final_5.rst). The target stays missed after three
-  attempts.
+  routed copy, still 0.8 ps over. That copy's ECO stopped in its second round on a fault of `flow/tile/eco.tcl`
+  (`EST-0104` after the first round's extraction in the same session); since `fe8973b` each round runs in a session
+  of its own, and the copy's second round so run ended clean (setup +6.64 ps, hold +9.07 ps on the flow's
+  extraction). The split stays off in the flow until a tile built with it is signed off (runs/tile_final_5.rst).
+  The target stays missed after three attempts.
 - Top mutants 25 of 30 against a bar of 26. At this size `signoff` does not try survivors for equivalence, so
   the project's own proofs stand in (`make check-mutant-survivors`, a tool row in `signoff/pending`): all 8
   survivors are proved unobservable at the pins. The read network of the tile has selects for 249 of its 384

@@ -43,6 +43,7 @@ stage                            signed-off tile         trial
 clock tree (placement estimate)  122.0 to 151.2 ps       122.2 to 149.2 ps
 global route (route estimate)    124.4 to 164.0 ps       124.5 to 154.0 ps
 routed, extracted                115.5 to 152.2 ps       118.2 to 140.8 ps
+after the ECO's second round     --                      117.6 to 141.6 ps
 skew, routed                     36.7 ps                 22.6 ps
 ================================ ======================= =======================
 
@@ -52,6 +53,11 @@ before its ECO and by 4.11 ps after the first round; the second round stopped in
 ``EST-0104 inconsistent parasitics state`` at ``repair_design``, after the first round's extraction in the same
 session. The signed-off tile needed one round only, so the second round had never run before. Commit ``fe8973b`` runs
 each round in a session of its own; round 2 so run on the trial copy took it to setup +6.64 ps and hold +9.07 ps on
-the flow's extraction, with no router violation, and ended the ECO clean. The split stays off in the committed flow
-(``TILE_CLOCK_BRANCH_SINKS ?= 0``) until a tile built with it is signed off. The tile clock target stays missed
-after three attempts, with the signed-off tile at 152.2 ps and the trial at 140.8 ps.
+the flow's extraction, with no router violation, and ended the ECO clean. After the final report on that database, the trial copy
+passes a whole sign-off run (SIGNOFF PASS, 28 passed, ``build/s-tile-c``, from a scratch copy of
+``signoff/mhv_tile.toml`` that names the copy's files): setup +6.6 ps at SS, hold +9.1 ps, 4,777.3 um2 of cells
+(54.2%), 7.37 mW. Its clock report gives 117.6 to 141.6 ps from the pin to the flops at SS without derate and
+24.0 ps of skew, against 115.5 to 152.2 ps and 36.7 ps on the signed-off tile. The split stays off in the committed
+flow (``TILE_CLOCK_BRANCH_SINKS ?= 0``), because build 19 of the top was built on the signed-off tile's views;
+taking the trial's tile is a choice for the next top build. The tile clock target stays missed after three
+attempts, at 141.6 ps on the trial and 152.2 ps on the signed-off tile.

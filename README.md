@@ -170,8 +170,10 @@ Open:
   routed copy, still 0.8 ps over. That copy's ECO stopped in its second round on a fault of `flow/tile/eco.tcl`
   (`EST-0104` after the first round's extraction in the same session); since `fe8973b` each round runs in a session
   of its own, and the copy's second round so run ended clean (setup +6.64 ps, hold +9.07 ps on the flow's
-  extraction). The split stays off in the flow until a tile built with it is signed off (runs/tile_final_5.rst).
-  The target stays missed after three attempts.
+  extraction), and the copy then passed a whole `signoff` run (SIGNOFF PASS, `build/s-tile-c`, from a scratch copy
+  of the configuration) at 117.6 to 141.6 ps and 24.0 ps of skew. The split stays off in the flow because build 19
+  was built on the signed-off tile's views; taking the trial's tile is a choice for the next top build
+  (runs/tile_final_5.rst). The target stays missed after three attempts.
 - Top mutants 25 of 30 against a bar of 26. At this size `signoff` does not try survivors for equivalence, so
   the project's own proofs stand in (`make check-mutant-survivors`, a tool row in `signoff/pending`): all 8
   survivors are proved unobservable at the pins. The read network of the tile has selects for 249 of its 384

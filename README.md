@@ -42,7 +42,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Tile sign-off | SIGNOFF PASS | PASS, 28 checks passed | `build/s-tile-5` from `signoff/mhv_tile.toml`, `build/s-tile-4` (runs/tile_final_4.rst) |
 | Tile setup at SS | slack >= 0 | +4.5 ps (routed, extracted) | `build/s-tile-4` |
 | Tile hold at SS, FF | slack >= 0 | +18.4, +6.5 ps | `build/s-tile-4` |
-| Tile clock | insertion <= 140 ps, skew <= 40 ps | pin to flop 115.5 to 152.2 ps at SS without derate (over 140 ps), port registers 144.1 ps mean; 38.8 ps skew | `build/s-tile-4`; `make tile-clock-report TILE_CLOCK_STAGE=6_final` |
+| Tile clock | insertion <= 140 ps, skew <= 40 ps | pin to flop 115.5 to 152.2 ps at SS without derate (over 140 ps), port registers 144.1 ps mean; 38.8 ps skew; the third attempt's signed-off trial copy: 117.6 to 141.6 ps, 24.0 ps skew | `build/s-tile-4`; `make tile-clock-report TILE_CLOCK_STAGE=6_final`; `build/s-tile-c` (runs/tile_final_5.rst) |
 | Tile clock-pin slew at TT | <= 60 ps | 50.0 ps | `build/s-tile-4` |
 | Tile DRC, LVS, routing | clean | 0 router and deck violations, LVS pass | `build/s-tile-4` |
 | Tile static IR drop | <= 0.5% | 0.351% (2.21 mV, VDD) | `build/s-tile-4` |

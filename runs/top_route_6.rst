@@ -90,7 +90,16 @@ dispatch slot gate, whose clock arrives at 907.4 ps against 701.8 ps at the lane
 path's 1,176 ps go to the late launch clock of the gated registers, and five buffers carry the data from the
 dispatch controller to the lane copy east of the SRAM group.
 
-The routed ECO's own route started from 14,312 violations after its first pass (build 17: 7,517).
+The routed ECO's own route went from 14,312 violations after its first pass (build 17: 7,517) to 35 after its
+17th (1,756, 611, 271, 119, 66 and 38 after passes 2, 4, 9, 12, 13 and 16). The stage took 4 hours 19 minutes at a
+peak of 30.9 GB. The ECO's extraction of the result, in its own process, gave::
+
+   top eco after: 50 slew and 0 capacitance violations, setup -208.9 ps (TNS -2796 ps), hold 3.2 ps
+
+So the route of the changed nets cost 126 ps of setup (build 17: 58 ps, from +5.4 to -52.8 ps), and build 19 ends
+with hold met, fewer slew misses than build 17 (50 against 96) and a larger setup miss (-208.9 against -52.8 ps),
+all on the flow's extraction with both corners loaded. The final report, fill, GDS and sign-off of build 19 did not
+run in this stop; ``5_route.odb`` is written.
 
 The tree step had balanced every tap within 826 to 854 ps on the placement estimate (5,806 top registers from
 797.0 to 886.3 ps, the flow's clock tree log): the dispatch slot gate's tap at 849.8 ps with no delay buffer and

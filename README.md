@@ -23,8 +23,11 @@ the hold buffers of the repair at global route.
   vertex SRAMs widened from 22 to 32 um the die is 1119.96 x 279.99 um, and its first global route ended without
   overflow in 4 minutes, where build 18 at 22 um kept 206 overflow after 30 iterations. Its last global route gives
   setup -138.7 ps, hold -4.8 ps and 117 slew misses on the estimate (build 17: -364.9 ps, -8.2 ps, 181). Its
-  synthesized netlist passes all 11 gate-level runs that failed on build 17. Its detailed route started at commit
-  `982901a` and has no result yet.
+  synthesized netlist passes all 11 gate-level runs that failed on build 17. Routed at commit `982901a`: 24 router
+  violations after 17 passes, and after the routed ECO and its route 35 violations, hold +3.2 ps, 50 slew misses
+  and setup -208.9 ps on the flow's extraction, with the worst paths at the east half's lane registers launched
+  from gated registers whose clock comes about 200 ps later than the tree step's estimate had it. Its final
+  report, GDS and sign-off did not run in this stop.
 - The last routed top is build 17, at RTL `495d267` and the tile's first outline (runs/top_final_8.rst): setup
   -52.8 ps at SS after the routed ECO, hold met at every corner, 96 slew misses, and in the whole `signoff` run
   IR drop, routing, LVS and gate-level simulation fail (the run has no verdict, as its DRC check could not end).
@@ -32,7 +35,8 @@ the hold buffers of the repair at global route.
   which commit `1ec7b60` prevents from build 19 on.
 
 Figures name their run. The tile's come from commit `151e0bc` (`build/s-tile-4`) and `06baca8`
-(`build/s-tile-5`); builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst); build 17 was
+(`build/s-tile-5`); builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
+clock trial at `d418ca8` and `fe8973b` (runs/tile_final_5.rst); build 17 was
 routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and `a0bb857` (`build/s-top-17`).
 
 ## Targets and results
@@ -117,9 +121,14 @@ Closed:
 
 Open:
 
-- The top around the 54% tile is not routed: build 19's detailed route started at `982901a` and has no result in
-  this stop. Its last global route gives setup -138.7 ps (TNS -2,915 ps), hold -4.8 ps at FF and 117 slew misses
-  on the estimate (runs/top_route_6.rst).
+- The top around the 54% tile is routed but not signed off: build 19 (runs/top_route_6.rst) ends its routed ECO at
+  setup -208.9 ps (TNS -2,796 ps), hold +3.2 ps, 50 slew misses and 35 router violations on the flow's extraction;
+  its final report, GDS and sign-off did not run in this stop. Its setup misses end at the east half's lane
+  registers (`u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q`, `u_dispatch.g_side[1].ray_lane_q`), launched from
+  registers behind the dispatch slot gate: the tree step balanced both kinds of tap near 850 ps on the placement
+  estimate, but on the route the gate's registers come at 907 ps and the lane registers at 702 ps. Balancing the
+  taps again on the routed extraction is the change this calls for, not made; the route of the ECO's changed nets
+  also cost 126 ps of setup (58 ps on build 17).
 - Build 17's timing and routing (runs/top_final_8.rst). Sign-off's timing groups give setup -52.8 ps at SS on 59
   endpoints, 96 slew misses at SS and the port-register skew at 63.9 ps against 58.8 ps, and the router left 30
   violations on M6 and V5 in the band, most between the transform SRAMs' write data and the clock trunk. 64 of the

@@ -135,8 +135,9 @@ Open:
   80 nets with slew misses are routed from the middle gap to east of the vertex SRAMs out of the band, through the
   channels between tiles and along the die edge; the worst setup path runs from `u_dispatch.phase_q[1]` to a lane
   register of the east half through weak buffers across the vertex SRAMs. Flat timing in both modes at SS and FF
-  fails only on that setup path and on the skew (`make check-flat-timing`). Build 19's wider band channel is the
-  change made for these nets; whether it removes the detours waits on its route.
+  fails only on that setup path and on the skew (`make check-flat-timing`). Build 19, with the wider band channel,
+  ends its routed ECO with 50 slew misses on the flow's extraction; whether its nets still leave the band was not
+  looked at.
 - Congestion in the band. Across the vertex SRAMs only M6 runs east to west, and 1,911 nets cross x 685 um over
   `u_vert_ram2` on build 14r1's repaired placement, 1,535 of them repair-buffer nets. 3,955 of build 17's hold buffers from the repair at
   global route stand in the middle gap between the SRAM groups, the worst at the fill entries' data inputs from the

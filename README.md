@@ -63,7 +63,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Top hold | slack >= 0 | build 17: +34.3, +16.4 and +4.9 ps at SS, TT and FF, both modes; build 8b: -13.1 ps at FF, -0.2 ps at TT | `build/s-top-17t`; `build/s-top-8b` |
 | Top slew | within the library limits | build 17: 96 pins over at SS, 71 at TT, 66 at FF, worst 1,274 ps against 320 ps, 64 of their 80 nets routed out of the band; build 8b: 28 at SS | `build/s-top-17t`; `build/s-top-8b` |
 | Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 17: 43.2 ps; 63.9 ps at SS and 71.3 ps at FF on 72 and 144 of 1,723 port registers (the candidate buffer's entries) | `build/s-top-17t` |
-| Top routability | no overflow, no router violation | build 19: first and last global route 0 overflow (build 18 at the 22 um band channel: 206 after the first route); build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_route_6.rst, runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
+| Top routability | no overflow, no router violation | build 19: first and last global route 0 overflow (build 18 at the 22 um band channel: 206 after the first route), detailed route 24 violations after 17 passes and 35 after the routed ECO's route; build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_route_6.rst, runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
 | Top insertion, pin to any flop | <= 595 ps | 853.8 ps at SS, flat, on build 17 (latest sink a candidate buffer entry); 823.9 ps on build 8b | `make check-clock-tree` on builds 17 and 8b (runs/top_final_8.rst, runs/top_final_4.rst) |
 | Skew across the block, flat | <= 100 ps | 213.8 ps at SS on build 17, from the read clock pin of register file 0 to a candidate buffer entry; 127.3 ps on build 8b | `make check-clock-tree` on builds 17 and 8b |
 | Top static IR drop | <= 1.5% | build 17: 1.81% VDD at a clock gate tap in the band, 1.83% VSS by the register files; 2.54% and 3.41% on build 8g before their new place and grid (`7540e78`) | `build/s-top-17` (runs/top_final_8.rst); `build/s-top-8g` |

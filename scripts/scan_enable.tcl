@@ -10,7 +10,23 @@ if {[catch {read_db $::env(RESULTS_DIR)/$stage.odb} message]} {
   exit 1
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-log_cmd estimate_parasitics -placement
+# The final stage is judged on the flow's extraction, every other stage on the placement estimate.
+if {$stage eq "6_final"} {
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  if {![file exists $spef]} {
+    puts "CHECK ${name}_scan_enable FAIL no extraction of the final stage: $spef"
+    exit 1
+  }
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      log_cmd read_spef -corner $corner $spef
+    }
+  } else {
+    log_cmd read_spef $spef
+  }
+} else {
+  log_cmd estimate_parasitics -placement
+}
 
 if {$stage in {4_cts 5_1_grt 5_route 6_final}} {
   set ::clock_tree_built 1

@@ -26,8 +26,9 @@ the hold buffers of the repair at global route.
   unchanged scripts, passes a whole `signoff` run with the new shift constraints (`build/s-tile-7`). Build 20's
   detailed route ends with 14 router violations after 17 passes (build 19: 24), and the routed ECO's repairs reach
   setup -22.6 ps, hold +5.0 ps and 8 slew misses on the ECO's extraction (build 19: -83.2 ps); the stage was
-  stopped before the ECO's own route for lack of time in this stop, so build 20 has no final report, GDS or
-  routed sign-off, and its route stage must run again.
+  stopped before the ECO's own route for lack of time, so build 20 has no final report, GDS or routed sign-off
+  yet. Its route stage runs again from `5_1_grt.odb`; the second run repeats the detailed route's violations pass
+  for pass and the ECO's repairs figure for figure.
 - The top around that tile before those changes is build 19 (RTL `06baca8`, runs/top_route_6.rst): with the band channel beside the
   vertex SRAMs widened from 22 to 32 um the die is 1119.96 x 279.99 um, and its first global route ended without
   overflow in 4 minutes, where build 18 at 22 um kept 206 overflow after 30 iterations. Its last global route gives
@@ -88,7 +89,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Tile interval | 64 cycles | 64 cycles | tile bench, `test=interval` |
 | SLVT share | <= 32% per level | 0% of 34,594 routed tile cells, 0% of 51,473 top cells | `make check-vt-tile` on `build/mhv_tile`, `make check-vt-top` on build 20 after global route |
 | Top cells, own logic | planned 13,000 (bar 26,000) | 25,880 after synthesis (24,828 before the merge order's forward registers) | build 20 (`d02bf04`), runs/top_route_2.rst |
-| Top mutants | 85% | 25 of 30 (83.3%), control 17 of 20; all 8 survivors proved unobservable at the pins by the own check | `build/s-top-mut5` on `495d267`, CI at `fa41ceb` and `d870fe9` (the same 8 survivors), `make check-mutant-survivors` (a tool row in `signoff/pending`) |
+| Top mutants | 85% | 25 of 30 (83.3%), control 17 of 20; all 8 survivors proved unobservable at the pins by the own check | `build/s-top-mut5` on `495d267`, CI at `fa41ceb`, `d870fe9` and `2352bc0`, `build/s-top-mut6` on `3584c4f` (the same 8 survivors), `make check-mutant-survivors` (a tool row in `signoff/pending`) |
 | Top coverage | 90% | 99.8% lines, 99.7% branches | `build/s-top-mut5` |
 
 ## Closed and open
@@ -147,15 +148,15 @@ Closed:
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
-- CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc`, `6587a39`, `fa41ceb` and
-  `d870fe9` with an empty HOME in 15 min 50 s, 12 min 25 s, 11 min 32 s and 18 min 10 s on this machine, beside
-  other runs; since `25a832c` it takes the top through pin placement; its `signoff` run of
+- CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc`, `6587a39`, `fa41ceb`,
+  `d870fe9` and `2352bc0` with an empty HOME in 15 min 50 s, 12 min 25 s, 11 min 32 s, 18 min 10 s and 19 min 41 s
+  on this machine, beside other runs (the last at the lowest priority beside the top's detailed route); since `25a832c` it takes the top through pin placement; its `signoff` run of
   the top's mutants (1.6d) caught 25 of 30 again, with the same 8 survivors.
 
 Open:
 
 - The top at the current RTL is not routed and signed off. Build 20 (runs/top_route_7.rst) has its detailed route
-  (14 router violations) but no routed ECO route, final report or GDS: the route stage of about five hours must run
+  (14 router violations) but no routed ECO route, final report or GDS yet: its route stage of about five hours runs
   again from `5_1_grt.odb`. It ends its global route at setup -121.6 ps, with the worst paths at the east half's
   lane registers
   (`u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q`), as on build 19, whose routed ECO ended at setup -208.9 ps
@@ -166,7 +167,9 @@ Open:
   calls for, not made; the route of the ECO's changed nets also cost 126 ps of setup on build 19.
 - The scan enable check on build 20 after global route fails on hold: -40.9 ps at `u_dispatch.extra_tag_low[4]`,
   behind the dispatch slot gate, on the placement estimate (`make check-scan-enable-top`); every enable pin is
-  timed and the latest arrives at 8,437.9 ps of the 10 ns shift period. The routed top's sign-off decides.
+  timed and the latest arrives at 8,437.9 ps of the 10 ns shift period. The routed top's sign-off decides; on the
+  final stage the check reads the flow's extraction instead of the placement estimate (`2352bc0`; on the routed
+  tile it gives +4,418.7 ps setup, against sign-off's +4.420 ns).
 - Build 17's timing and routing (runs/top_final_8.rst). Sign-off's timing groups give setup -52.8 ps at SS on 59
   endpoints, 96 slew misses at SS and the port-register skew at 63.9 ps against 58.8 ps, and the router left 30
   violations on M6 and V5 in the band, most between the transform SRAMs' write data and the clock trunk. 64 of the

@@ -62,6 +62,8 @@ top_route_7 (20)   top   global route 1  -115.0   -1,801    +25.0     0         
 top_route_7 (20)   top   global route R  -121.6   -3,191    -7.9      0          --     6,955 um2  top_route_7.rst
 top_route_7 (20)   top   detail pass 16  -140.7   -4,425    -60.4     0          14     --         top_route_7.rst
 top_route_7 (20)   top   ECO repairs     -22.6    -49       +5.0      0          --     --         top_route_7.rst
+top_final_9 (20)   top   routed ECO      -113.8   -952      +3.3      0          17     --         top_final_9.rst
+top_final_9 (20)   top   routed, GDS     -113.8   -957      +30.9     0          17     7,021 um2  top_final_9.rst
 ================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -105,4 +107,8 @@ its route, on the ECO's extraction in the flow with the slow and fast corners lo
 Rows of ``top_route_7``: build 20's first route (0), the repair round (1; hold is the repair margin, at FF on the
 estimate) and the last route (R), with the merge, AHB-Lite, clock pin and scan enable changes. The routed rows are
 its detailed route after the 17th pass and the routed ECO's repairs on the ECO's extraction, before the ECO's own
-route, which did not run.
+route, which did not run in that record.
+
+Rows of ``top_final_9``: build 20's second route stage from the same ``5_1_grt.odb``, the routed ECO and its route on
+the ECO's extraction with the slow and fast corners loaded together (hold at FF), and sign-off's timing groups on
+the routed database (hold at SS; +3.3 ps at FF).

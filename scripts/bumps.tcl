@@ -62,7 +62,7 @@ foreach net {VDD VSS} {
         }
         set center [expr {($low + $high) / 2}]
         if {$high > $x - $pad / 2 && $low < $x + $pad / 2} {
-          lappend covered $center
+          lappend covered [list $center $bottom $top]
         }
         if {abs($center - $x) < $distance} {
           set distance [expr {abs($center - $x)}]
@@ -75,10 +75,12 @@ foreach net {VDD VSS} {
         }
         continue
       }
-      foreach center $covered {
+      # Points past the strap's ends, where the pad overhangs them, are left out.
+      foreach strap $covered {
+        lassign $strap center bottom top
         for {set step -2} {$step <= 2} {incr step} {
           set point_y [expr {$y + $step * $pad / 4.0}]
-          if {$point_y > 0 && $point_y < $die_height} {
+          if {$point_y >= $bottom && $point_y <= $top} {
             lappend points [format {["M9", %.3f, %.3f]} $center $point_y]
           }
         }

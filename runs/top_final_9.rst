@@ -1,0 +1,102 @@
+Top, build 20: routed ECO, final report and GDS
+===============================================
+
+Build 20 (runs/top_route_7.rst) is the top with the merge's total order, the AHB-Lite slave that judges an access
+where its address phase is taken, ``clk`` at the die's southwest corner and ``scan_en`` timed in shift, synthesized
+at commit ``d02bf04`` and built to global route at ``20fcbdc``. Its first route stage was stopped before the routed
+ECO's own route. This record is the second run of that stage from the same ``5_1_grt.odb`` (``make top-route``,
+12 threads, scripts unchanged since ``20fcbdc``), and the final report and GDS after it (``make top-final``).
+
+Route stage
+-----------
+
+The stage took 299 minutes (route and fill) and the final report 17 minutes. The router's violations after each of
+the 17 passes of the detailed route are those of the first run, pass for pass (30,958, 9,381, 7,554, 1,460, 533,
+241, 160, 135, 128, 100, 81, 71, 69, 69, 15, 14, 14), and the routed ECO's extraction and repairs give the same
+figures::
+
+   top eco before: 49 slew and 0 capacitance violations, setup -140.7 ps (TNS -4425 ps), hold -60.4 ps
+   top eco after hold repair: 8 slew and 0 capacitance violations, setup -22.6 ps (TNS -49 ps), hold 5.0 ps
+   top eco: 966 cells new, resized or moved, 1040 wires removed
+
+The ECO's own route (1 hour 27 minutes) went from 12,078 violations after its first pass to 17 after its 17th
+(1,090, 753, 215, 87, 40, 35 and 18 after passes 2 to 8, 18 from pass 8 to 16). Build 19's went from 14,312 to 35
+in about 2 hours. The 17 left are 10 shorts, 4 "rect only" and 3 spacing violations, 16 on M6 and one on M4, all in
+the band at x 508 to 724 um, y 138 to 144 um, where builds 17 and 19 kept theirs (the flow's
+``5_route_drc.rpt``). The ECO's extraction of the result, in its own process::
+
+   top eco after: 9 slew and 0 capacitance violations, setup -113.8 ps (TNS -952 ps), hold 3.3 ps
+
+so the route of the changed nets cost 91 ps of setup (build 19: 126 ps). The final report counts 52,309 standard
+cells other than fill and tap cells (26,710 repair buffers, 5,947 flops, 1,357 clock buffers and 289 clock
+inverters, 13 clock gates), 7,021.2 um2 of them.
+
+Sign-off's timing groups
+------------------------
+
+``signoff`` ran parasitics, slack, clocks, electrical, sdc, constrained, exceptions and gatesim on the routed
+database from a scratch copy of ``signoff/mhv_top.toml`` that names ``5_route.odb``, so that it could start before
+the final report (``build/s-top-20t``, 14 minutes at 4 jobs). The fill step copies ``5_route.odb`` unchanged, and
+the final report writes it again as ``6_final.odb``, which ``signoff/mhv_top.toml`` names; the timing groups on that
+file are in ``build/s-top-20s``:
+
+============================== ==========================================================================
+Figure                         build 20, routed
+============================== ==========================================================================
+setup, func, SS                -113.8 ps on 16 of 14,363 endpoints, TNS -956.5 ps
+setup, func, TT / FF           +132.1 / +187.4 ps
+setup, shift, SS               +2,307.4 ps, from ``scan_en`` to the ``scan_en`` pin of ``u_tile15``
+hold, func, SS / TT / FF       +30.9 / +19.1 / +3.3 ps (the same in shift)
+port-register clock, SS        mean 771.9 ps, skew 75.9 ps against 58.8 ps (81 of 1,723 over; 142 at TT
+                               and FF)
+clock-pin slew, TT             44.9 ps (60 ps allowed)
+slew, SS / TT / FF             9 / 1 / 1 pins over 320 ps, worst ``wire34033/A`` 351.2 ps at SS
+gate-level simulation          22 of 22 runs pass on the routed netlist
+sdc, constrained, exceptions   pass
+============================== ==========================================================================
+
+The worst setup path runs from ``u_caches.g_vert_lane[0].u_lane.last_odd_q``, clocked at 818.4 ps from the
+``clock_tap_4_0`` branch, to ``u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q[34]``, the east half's copy of the
+lane register, clocked at 725.3 ps from ``clock_tap_5_1``: 93 ps of the miss is the later launch clock, and the data
+crosses the band through 18 buffers and 3 gates in 1,185 ps. These are the east-half lane registers that limit builds 19 and 20
+at every stage. The hold figures are met at every corner after the routed ECO (-60.4 ps at FF before it).
+
+Layout of build 20, routed (``make top-figure FIGURE_ODB=.../6_final.odb``), with the hold buffers in orange:
+
+.. image:: top_final_9.png
+
+Sign-off's layout groups
+------------------------
+
+``signoff`` ran lvs, ir, routing, antenna, power, grid, macros, placement and structure on ``6_final.odb`` and its GDS
+from ``signoff/mhv_top.toml`` (``build/s-top-20f``, 6 jobs beside the flat timing check and the scan shift
+simulation):
+
+- lvs: 6 of 7 items pass; it fails on two shorts, ``net33788`` to ``u_caches.u_fill_in.xform_write_data[113]`` and
+  ``net27720`` to ``net33791``, both on M6 at x 595 um, y 143 um, among the router's 17 violations. Build 17's seven
+  M2 wires missing from the GDS do not recur.
+- routing: the shorts item names the same two shorts; the rules item could not run, since its OpenROAD process was
+  killed when the machine ran out of memory with the flat timing check and the run's other tools beside it.
+- ir: VSS was analysed; VDD stopped, since 88 of the VDD feed points that ``make top-bumps`` wrote lie at y 279 um,
+  past the north ends of the M9 straps on the die of 279.99 um (the pads of the top bump row overhang the straps).
+  ``scripts/bumps.tcl`` now keeps each point within its strap's extent.
+- power (211.07 mW in all, each tile at the 7.386 mW of its own run), grid, macros, placement and structure pass;
+  antenna is not applicable (the kit has no antenna rules).
+
+The scan enable check on the final stage, read with the flow's extraction (``make check-scan-enable-top``)::
+
+   CHECK mhv_top_6_final_scan_enable PASS 5937 scan flops, 13 clock gates and 16 block pins, latest arrival
+   8063.8 ps at u_caches.g_vert_lane[1].u_lane.g_side[1].lane_q[50]$_DFF_P_/SE, shift period 10000.0 ps, worst
+   setup 2309.1 ps at u_tile15/scan_en, worst hold 50.7 ps at u_regs.u_core.result_hit_q$_SDFF_PN0_/SE
+
+after global route, on the placement estimate, the same check had failed on hold at -40.9 ps.
+
+Flat timing at SS (``make check-flat-timing``, each tile from its own netlist and SPEF) gives, in func, core clock
+setup -113.8 ps on the same path as sign-off, hold +2.3 ps (``fill_addr[4]`` to a fill entry), hold inside the
+tiles +12.4 ps, fabric clock setup +781.0 ps and hold +56.4 ps, and core clock skew 247.6 ps over 66,678 registers
+(earliest the clock pin of ``u_caches.u_xform_ram1``, latest ``u_dispatch.tag_q[73]``) against 100 ps; in shift,
+setup +2,319.1 ps from ``scan_en`` and hold as in func. The clock tree check (``make check-clock-tree``) was
+killed by the same memory shortage.
+
+Not run on build 20 in this record: the drc check, the whole ``signoff`` run and the scan shift check on the routed
+top.

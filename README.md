@@ -7,12 +7,12 @@ with a division-free edge-function test, keeps the closest hit of each ray, and 
 Sixteen hardened tiles (`mhv_tile`) do the arithmetic, and the top (`mhv_top`) holds dispatch, the keyframe caches
 in six SRAMs, the reorder window in two register files, and the AHB-Lite registers.
 
-![Top, build 20 after global route](runs/top_route_7.png)
+![Top, build 20 routed](runs/top_final_9.png)
 
-Build 20 after global route: sixteen tiles in two rows (the north row mirrored) and the band between them, with
-the register files at the west end and the six cache SRAMs at the middle. Red cells are the lane registers, copied
-for each half of the band, blue the load multiplexers at the tile pins, green the clock tree's buffers and orange
-the hold buffers of the repair at global route.
+Build 20, routed: sixteen tiles in two rows (the north row mirrored) and the band between them, with the register
+files at the west end and the six cache SRAMs at the middle. Red cells are the lane registers, copied for each half
+of the band, blue the load multiplexers at the tile pins, green the clock tree's buffers and orange the hold
+buffers.
 
 **Status: the tile is signed off, the top is not.** Both levels are at full size, and the RTL is not frozen.
 
@@ -25,10 +25,12 @@ the hold buffers of the repair at global route.
   at setup -121.6 ps (TNS -3,191 ps), hold -7.9 ps and 82 slew misses on the estimate. The tile, rebuilt from its
   unchanged scripts, passes a whole `signoff` run with the new shift constraints (`build/s-tile-7`). Build 20's
   detailed route ends with 14 router violations after 17 passes (build 19: 24), and the routed ECO's repairs reach
-  setup -22.6 ps, hold +5.0 ps and 8 slew misses on the ECO's extraction (build 19: -83.2 ps); the stage was
-  stopped before the ECO's own route for lack of time, so build 20 has no final report, GDS or routed sign-off
-  yet. Its route stage runs again from `5_1_grt.odb`; the second run repeats the detailed route's violations pass
-  for pass and the ECO's repairs figure for figure.
+  setup -22.6 ps, hold +5.0 ps and 8 slew misses on the ECO's extraction (build 19: -83.2 ps). Routed with the
+  ECO's route and through the final report and GDS (runs/top_final_9.rst), it ends with 17 router violations, and
+  sign-off's timing groups give setup -113.8 ps at SS on 16 of 14,363 endpoints (TNS -956.5 ps; met at TT and FF),
+  hold met at every corner (+3.3 ps at FF), 9 slew misses at SS and port-register skew 75.9 ps against 58.8 ps;
+  its routed netlist passes all 22 gate-level runs (`build/s-top-20t`, `build/s-top-20s`). No whole `signoff`
+  run of build 20 exists yet.
 - The top around that tile before those changes is build 19 (RTL `06baca8`, runs/top_route_6.rst): with the band channel beside the
   vertex SRAMs widened from 22 to 32 um the die is 1119.96 x 279.99 um, and its first global route ended without
   overflow in 4 minutes, where build 18 at 22 um kept 206 overflow after 30 iterations. Its last global route gives
@@ -45,8 +47,9 @@ the hold buffers of the repair at global route.
   which commit `1ec7b60` prevents from build 19 on.
 
 Figures name their run. The tile's come from commit `151e0bc` (`build/s-tile-4`), `06baca8`
-(`build/s-tile-5`) and `d870fe9` (`build/s-tile-7`, the tile built at `94a7b46`); build 20 ran at `d02bf04`
-(runs/top_route_7.rst); builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
+(`build/s-tile-5`) and `d870fe9` (`build/s-tile-7`, the tile built at `94a7b46`); build 20 ran at `d02bf04` to global route
+(runs/top_route_7.rst), and its route stage and final report again from `5_1_grt.odb` at `0b39222`, with the flow
+scripts of `20fcbdc` (runs/top_final_9.rst); builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
 clock trial at `d418ca8` and `fe8973b` (runs/tile_final_5.rst); build 17 was
 routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and `a0bb857` (`build/s-top-17`).
 
@@ -55,7 +58,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, with `scan_en` timed in shift; 28 before, when the record was compared | `build/s-tile-7` from `signoff/mhv_tile.toml` at `d870fe9` (the run wrote the record); `build/s-tile-5`, `build/s-tile-4` (runs/tile_final_4.rst) |
-| Scan enable in shift | every enable pin timed, slack >= 0 | tile: worst setup +4.420 ns at SS from `scan_en`, hold met; 3,864 enable pins timed. Top, build 20's detailed route before its routed ECO: sign-off's shift setup +2,381.5 ps at SS, from `scan_en` to `u_tile15`; after global route the own check times all 5,966 enable pins, latest arrival 8,437.9 ps, hold -40.9 ps on the placement estimate (fails) | `build/s-tile-7`; `make check-scan-enable-tile`; `build/s-top-20r` (runs/top_route_7.rst); `make check-scan-enable-top` on `5_1_grt.odb` |
+| Scan enable in shift | every enable pin timed, slack >= 0 | tile: worst setup +4.420 ns at SS from `scan_en`, hold met; 3,864 enable pins timed. Top, build 20 routed: sign-off's shift setup +2,307.4 ps at SS, from `scan_en` to `u_tile15`, shift hold met at every corner; the own check on the final stage times all 5,966 enable pins, latest arrival 8,063.8 ps, setup +2,309.1 ps, hold +50.7 ps (after global route, on the placement estimate: hold -40.9 ps) | `build/s-tile-7`; `make check-scan-enable-tile`; `build/s-top-20t` (runs/top_final_9.rst); `make check-scan-enable-top` on `6_final.odb` and `5_1_grt.odb` |
 | Top clock pin | at the southwest corner | 0.192 um east of the corner on the south edge (2 um allowed) | `make top-check` on build 20 |
 | Tile setup at SS | slack >= 0 | +4.5 ps (routed, extracted) | `build/s-tile-4` |
 | Tile hold at SS, FF | slack >= 0 | +18.4, +6.5 ps | `build/s-tile-4` |
@@ -72,15 +75,15 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | `build/s-tile-4` |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
 | Top sign-off | SIGNOFF PASS | not signed off; build 17's whole run has no verdict (its DRC check could not end): ir, routing, LVS and gatesim fail, slack, electrical, clocks, mutants and record open, 18 checks pass | `build/s-top-17` (runs/top_final_8.rst) |
-| Top setup, SS | slack >= 0 | build 17: -52.8 ps on 59 endpoints, TNS -380.3 ps (`u_dispatch.phase_q[1]` to a ray lane register); shift met; build 8b: -97.3 ps on 23 endpoints | `build/s-top-17t` (runs/top_final_8.rst); `build/s-top-8b` (runs/top_final_4.rst) |
-| Top hold | slack >= 0 | build 17: +34.3, +16.4 and +4.9 ps at SS, TT and FF, both modes; build 8b: -13.1 ps at FF, -0.2 ps at TT | `build/s-top-17t`; `build/s-top-8b` |
-| Top slew | within the library limits | build 17: 96 pins over at SS, 71 at TT, 66 at FF, worst 1,274 ps against 320 ps, 64 of their 80 nets routed out of the band; build 8b: 28 at SS | `build/s-top-17t`; `build/s-top-8b` |
-| Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 20 before its routed ECO: skew 75.6 ps at SS on 82 of 1,723 port registers, mean 770.8 ps (`build/s-top-20r`); build 17: 43.2 ps; 63.9 ps at SS and 71.3 ps at FF on 72 and 144 of 1,723 port registers (the candidate buffer's entries) | `build/s-top-17t` |
-| Top routability | no overflow, no router violation | build 20: first and last global route 0 overflow (the first after 10 extra iterations); build 19: first and last global route 0 overflow (build 18 at the 22 um band channel: 206 after the first route), detailed route 24 violations after 17 passes and 35 after the routed ECO's route; build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_route_6.rst, runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
+| Top setup, SS | slack >= 0 | build 20: -113.8 ps on 16 of 14,363 endpoints, TNS -956.5 ps (`u_caches.g_vert_lane[0].u_lane.last_odd_q` to an east-half lane register), +132.1 ps at TT, shift met (+2,307.4 ps); build 17: -52.8 ps on 59 endpoints | `build/s-top-20t` (runs/top_final_9.rst); `build/s-top-17t` (runs/top_final_8.rst) |
+| Top hold | slack >= 0 | build 20: +30.9, +19.1 and +3.3 ps at SS, TT and FF, both modes; build 17: +34.3, +16.4 and +4.9 ps | `build/s-top-20t`; `build/s-top-17t` |
+| Top slew | within the library limits | build 20: 9 pins over at SS, 1 at TT and FF, worst `wire34033/A` 351.2 ps against 320 ps; build 17: 96 at SS | `build/s-top-20t`; `build/s-top-17t` |
+| Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 20: 44.9 ps; skew 75.9 ps at SS on 81 of 1,723 port registers (142 at TT and FF), mean 771.9 ps; build 17: 43.2 ps, 63.9 ps | `build/s-top-20t`; `build/s-top-17t` |
+| Top routability | no overflow, no router violation | build 20: first and last global route 0 overflow (the first after 10 extra iterations), detailed route 14 violations after 17 passes and 17 after the routed ECO's route (16 on M6 in the band); build 19: first and last global route 0 overflow (build 18 at the 22 um band channel: 206 after the first route), detailed route 24 violations after 17 passes and 35 after the routed ECO's route; build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_final_9.rst, runs/top_route_6.rst, runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
 | Top insertion, pin to any flop | <= 595 ps | 853.8 ps at SS, flat, on build 17 (latest sink a candidate buffer entry); 823.9 ps on build 8b | `make check-clock-tree` on builds 17 and 8b (runs/top_final_8.rst, runs/top_final_4.rst) |
 | Skew across the block, flat | <= 100 ps | 213.8 ps at SS on build 17, from the read clock pin of register file 0 to a candidate buffer entry; 127.3 ps on build 8b | `make check-clock-tree` on builds 17 and 8b |
-| Top static IR drop | <= 1.5% | build 17: 1.81% VDD at a clock gate tap in the band, 1.83% VSS by the register files; 2.54% and 3.41% on build 8g before their new place and grid (`7540e78`) | `build/s-top-17` (runs/top_final_8.rst); `build/s-top-8g` |
-| Top LVS | pass | build 17: fails on one short (a router violation) and 7 M2 wires of the database missing from the GDS | `build/s-top-17` |
+| Top static IR drop | <= 1.5% | build 20: not measured yet (the VDD analysis of `build/s-top-20f` stopped on feed points past the ends of the M9 straps, since rewritten); build 17: 1.81% VDD at a clock gate tap in the band, 1.83% VSS by the register files; 2.54% and 3.41% on build 8g before their new place and grid (`7540e78`) | `build/s-top-17` (runs/top_final_8.rst); `build/s-top-8g` |
+| Top LVS | pass | build 20: fails on two shorts on M6 at x 595 um in the band, among the router's 17 violations; build 17: one short and 7 M2 wires of the database missing from the GDS, which do not recur | `build/s-top-20f` (runs/top_final_9.rst); `build/s-top-17` |
 | Top scan shift | every chain | not yet run on a final routed top; on build 20's global-route database and on its detailed route before the routed ECO all 36 chains (66,737 flops) shift | `make check-scan-top` (a row in `signoff/pending`); the same script on `5_1_grt.odb` (runs/top_route_7.rst) |
 | Flat timing, func and shift, SS and FF | setup and hold >= 0 | build 17: core clock setup -52.8 ps at SS in func (shift met); hold +18.0 ps at SS and +4.9 ps at FF, inside the tiles +18.0 and +6.5 ps; fabric clock hold +45.5 and +15.7 ps; skew 213.8 ps at SS, 156.5 ps at FF | `make check-flat-timing` on build 17 |
 | Channels between tiles | <= 12 um | 10.020 um in both rows | `make check-channels` on builds 19 and 20 after global route |
@@ -144,7 +147,14 @@ Closed:
 - `scan_en` is timed in the shift mode at both levels (`25a832c`): the shift constraints leave it free with the
   scan ports' budget, and the tile passes a whole `signoff` run with them (SIGNOFF PASS, `build/s-tile-7`), its
   shift mode's worst setup path now from `scan_en` (+4.420 ns at SS). The scan enable checks fail on the constraints
-  that held it at 1 (every enable pin untimed) and pass on the new ones.
+  that held it at 1 (every enable pin untimed) and pass on the new ones. On build 20's final stage, read with the
+  flow's extraction, `make check-scan-enable-top` passes: 5,937 scan flops, 13 clock gates and 16 tile `scan_en`
+  pins timed, latest arrival 8,063.8 ps, worst setup +2,309.1 ps at `u_tile15/scan_en` and worst hold +50.7 ps
+  (after global route, on the placement estimate, it had failed on hold at -40.9 ps).
+- Gate-level simulation at the current RTL: build 20's synthesized netlist, the netlist of its global-route
+  database and its routed netlist pass all 22 runs (`build/s-top-20gs`, `build/s-top-20t`). Build 17's netlists
+  failed every run at 9.120 ns (hreadyout 1 and hresp 1 on an idle bus), where the response registers' next state
+  in the fabric reset came from the random start; `06baca8` mended that.
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
@@ -155,21 +165,16 @@ Closed:
 
 Open:
 
-- The top at the current RTL is not routed and signed off. Build 20 (runs/top_route_7.rst) has its detailed route
-  (14 router violations) but no routed ECO route, final report or GDS yet: its route stage of about five hours runs
-  again from `5_1_grt.odb`. It ends its global route at setup -121.6 ps, with the worst paths at the east half's
-  lane registers
-  (`u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q`), as on build 19, whose routed ECO ended at setup -208.9 ps
-  (TNS -2,796 ps), hold +3.2 ps, 50 slew misses and 35 router violations on the flow's extraction
-  (runs/top_route_6.rst). There the paths start at registers behind the dispatch slot gate: the tree step
-  balanced both kinds of tap near 850 ps on the placement estimate, but on the route the gate's registers came at
-  907 ps and the lane registers at 702 ps. Balancing the taps again on the routed extraction is the change this
-  calls for, not made; the route of the ECO's changed nets also cost 126 ps of setup on build 19.
-- The scan enable check on build 20 after global route fails on hold: -40.9 ps at `u_dispatch.extra_tag_low[4]`,
-  behind the dispatch slot gate, on the placement estimate (`make check-scan-enable-top`); every enable pin is
-  timed and the latest arrives at 8,437.9 ps of the 10 ns shift period. The routed top's sign-off decides; on the
-  final stage the check reads the flow's extraction instead of the placement estimate (`2352bc0`; on the routed
-  tile it gives +4,418.7 ps setup, against sign-off's +4.420 ns).
+- The top at the current RTL is routed but not signed off. Build 20 (runs/top_final_9.rst) misses setup by
+  113.8 ps at SS on 16 endpoints (met at TT and FF), the port-register skew (75.9 ps against 58.8 ps) and the slew
+  limit on 9 pins at SS, and keeps 17 router violations in the band; no whole `signoff` run of it exists, and its
+  drc check, which took 96 minutes for 295 of 622 windows on build 17, did not fit in this stop. The worst paths
+  end at the east half's lane registers (`u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q`), as on build 19:
+  on build 20 the worst is launched at 818.4 ps from one tap and captured at 725.3 ps from another, and its data
+  crosses the band through 18 buffers; on build 19 the launching registers sat behind the dispatch slot gate,
+  whose clock came at 907 ps against 702 ps at the lane registers. Balancing the taps again on the routed
+  extraction is the change this calls for, not made; the route of the ECO's changed nets cost 91 ps of setup on
+  build 20 (126 ps on build 19).
 - Build 17's timing and routing (runs/top_final_8.rst). Sign-off's timing groups give setup -52.8 ps at SS on 59
   endpoints, 96 slew misses at SS and the port-register skew at 63.9 ps against 58.8 ps, and the router left 30
   violations on M6 and V5 in the band, most between the transform SRAMs' write data and the clock trunk. 64 of the
@@ -193,22 +198,15 @@ Open:
   at x 457 um, and the clock tap of column 0 between the register files at x 40 um (`build/s-top-17`). Build 19
   keeps the tree buffers apart (`fa41ceb`); the tap by the register files is unchanged, and with the higher die the
   register files sit 5 um further north of their bump rows. No sign-off drop of build 19 exists yet.
-- Gate-level simulation of the routed top at the current RTL: build 17's netlists failed every run at 9.120 ns
-  (hreadyout 1 and hresp 1 on an idle bus), where the bench checks the response registers after the first edge of
-  the synchronized reset and their next state came from the random start. After `06baca8` the synthesized netlist
-  passes every run (`build/s-top-18gs`). Build 20's synthesized netlist and the netlist of its global-route
-  database pass all 22 runs (`build/s-top-20gs`, from a scratch configuration naming `5_1_grt.odb`); no routed
-  netlist at the current RTL exists yet.
 - Sign-off's routing rules on build 17 count 53,817 minimum-area and 9,334 corner-spacing violations. The routed
   ECO's extraction in the route's session had dropped every router patch from the database (94,289 patch shapes
   before it, none in the final DEF), which accounts for the minimum-area count; commit `1ec7b60` moves that
   extraction into a process of its own, and build 19 is the first route to run it. The corner-spacing violations
   point to the same loss: 8,043 of the 8,725 distinct markers in the check's window reports lie within 60 nm of a
   patch of the route before the ECO (a match of places, not a rerun of the check).
-- LVS on build 17 fails on one short, which is one of the router's violations, and on 7 M2 wires or vias of the
-  database that are missing from the GDS (`build/s-top-17`). Each of those places is a scan flop's SI pin where the
-  router's M2 wire ends with a 3 nm piece of zero extension; build 17's GDS, read with KLayout, holds those wires
-  touching the pin metal. Whether the check wants the last piece as a shape of its own was not followed further.
+- LVS on build 20 fails on two shorts on M6 at x 595 um in the band, which are among the router's 17 violations
+  (`build/s-top-20f`). Build 17's seven M2 wires missing from the GDS (each at a scan flop's SI pin, where the
+  router's wire ended with a 3 nm piece) do not recur on build 20.
 - Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against
   595 and 100 ps. On build 17 the earliest sink is the read clock pin of register file 0, which sits on the root of
   a local tree, and the latest a candidate buffer entry. Each trunk and

@@ -152,7 +152,7 @@ Closed:
   pins timed, latest arrival 8,063.8 ps, worst setup +2,309.1 ps at `u_tile15/scan_en` and worst hold +50.7 ps
   (after global route, on the placement estimate, it had failed on hold at -40.9 ps).
 - Gate-level simulation at the current RTL: build 20's synthesized netlist, the netlist of its global-route
-  database and its routed netlist pass all 22 runs (`build/s-top-20gs`, `build/s-top-20t`). Build 17's netlists
+  database and its routed netlist pass all 22 runs (`build/s-top-20gs`, `build/s-top-20t`, and `build/s-top-20g` from `signoff/mhv_top.toml` on `6_final.odb`, which removes the gatesim row from `signoff/pending`). Build 17's netlists
   failed every run at 9.120 ns (hreadyout 1 and hresp 1 on an idle bus), where the response registers' next state
   in the fabric reset came from the random start; `06baca8` mended that.
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).

@@ -51,7 +51,8 @@ port-register clock, SS        mean 771.9 ps, skew 75.9 ps against 58.8 ps (81 o
                                and FF)
 clock-pin slew, TT             44.9 ps (60 ps allowed)
 slew, SS / TT / FF             9 / 1 / 1 pins over 320 ps, worst ``wire34033/A`` 351.2 ps at SS
-gate-level simulation          22 of 22 runs pass on the routed netlist
+gate-level simulation          22 of 22 runs pass on the routed netlist (also ``build/s-top-20g``, from
+                               ``signoff/mhv_top.toml`` on ``6_final.odb``)
 sdc, constrained, exceptions   pass
 ============================== ==========================================================================
 
@@ -79,7 +80,9 @@ simulation):
   killed when the machine ran out of memory with the flat timing check and the run's other tools beside it.
 - ir: VSS was analysed; VDD stopped, since 88 of the VDD feed points that ``make top-bumps`` wrote lie at y 279 um,
   past the north ends of the M9 straps on the die of 279.99 um (the pads of the top bump row overhang the straps).
-  ``scripts/bumps.tcl`` now keeps each point within its strap's extent.
+  ``scripts/bumps.tcl`` now keeps each point within its strap's extent. With the points rewritten (2,464 on VDD,
+  2,200 on VSS) the ir group passes (``build/s-top-20i``): 1.226% on VDD (7.72 mV at ``u_commit.u_rob_ram0``) and
+  1.335% on VSS (8.41 mV at ``u_commit.u_rob_ram1``) against 1.5%; build 17 had 1.81% and 1.83%.
 - power (211.07 mW in all, each tile at the 7.386 mW of its own run), grid, macros, placement and structure pass;
   antenna is not applicable (the kit has no antenna rules).
 
@@ -95,8 +98,13 @@ Flat timing at SS (``make check-flat-timing``, each tile from its own netlist an
 setup -113.8 ps on the same path as sign-off, hold +2.3 ps (``fill_addr[4]`` to a fill entry), hold inside the
 tiles +12.4 ps, fabric clock setup +781.0 ps and hold +56.4 ps, and core clock skew 247.6 ps over 66,678 registers
 (earliest the clock pin of ``u_caches.u_xform_ram1``, latest ``u_dispatch.tag_q[73]``) against 100 ps; in shift,
-setup +2,319.1 ps from ``scan_en`` and hold as in func. The clock tree check (``make check-clock-tree``) was
-killed by the same memory shortage.
+setup +2,319.1 ps from ``scan_en`` and hold as in func. At FF the core clock's hold fails at -3.2 ps, from the port
+``res_ready`` to ``u_commit.res_valid_q``, in both modes (sign-off, which times ports with their budgets after the
+tree, gives +3.3 ps at FF elsewhere); hold inside the tiles +1.7 ps, fabric clock hold +24.1 ps and skew 170.3 ps.
+The clock tree check (``make check-clock-tree``), killed in its first run by the same memory shortage and run
+again alone, gives insertion 917.6 ps at SS to the latest of 66,678 registers (``u_dispatch.tag_q[73]``) against
+595 ps, and skew 247.6 ps against 100 ps, the earliest sink being the clock pin of ``u_caches.u_xform_ram1``
+(build 17: 853.8 and 213.8 ps).
 
 Not run on build 20 in this record: the drc check, the whole ``signoff`` run and the scan shift check on the routed
 top.

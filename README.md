@@ -80,12 +80,12 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Top slew | within the library limits | build 20: 9 pins over at SS, 1 at TT and FF, worst `wire34033/A` 351.2 ps against 320 ps; build 17: 96 at SS | `build/s-top-20t`; `build/s-top-17t` |
 | Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 20: 44.9 ps; skew 75.9 ps at SS on 81 of 1,723 port registers (142 at TT and FF), mean 771.9 ps; build 17: 43.2 ps, 63.9 ps | `build/s-top-20t`; `build/s-top-17t` |
 | Top routability | no overflow, no router violation | build 20: first and last global route 0 overflow (the first after 10 extra iterations), detailed route 14 violations after 17 passes and 17 after the routed ECO's route (16 on M6 in the band); build 19: first and last global route 0 overflow (build 18 at the 22 um band channel: 206 after the first route), detailed route 24 violations after 17 passes and 35 after the routed ECO's route; build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_final_9.rst, runs/top_route_6.rst, runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
-| Top insertion, pin to any flop | <= 595 ps | 853.8 ps at SS, flat, on build 17 (latest sink a candidate buffer entry); 823.9 ps on build 8b | `make check-clock-tree` on builds 17 and 8b (runs/top_final_8.rst, runs/top_final_4.rst) |
-| Skew across the block, flat | <= 100 ps | 213.8 ps at SS on build 17, from the read clock pin of register file 0 to a candidate buffer entry; 127.3 ps on build 8b | `make check-clock-tree` on builds 17 and 8b |
-| Top static IR drop | <= 1.5% | build 20: not measured yet (the VDD analysis of `build/s-top-20f` stopped on feed points past the ends of the M9 straps, since rewritten); build 17: 1.81% VDD at a clock gate tap in the band, 1.83% VSS by the register files; 2.54% and 3.41% on build 8g before their new place and grid (`7540e78`) | `build/s-top-17` (runs/top_final_8.rst); `build/s-top-8g` |
+| Top insertion, pin to any flop | <= 595 ps | build 20: 917.6 ps at SS, flat (latest sink `u_dispatch.tag_q[73]`); build 17: 853.8 ps | `make check-clock-tree` on build 20 (runs/top_final_9.rst) and build 17 (runs/top_final_8.rst) |
+| Skew across the block, flat | <= 100 ps | build 20: 247.6 ps at SS and 170.3 ps at FF, from the clock pin of `u_caches.u_xform_ram1` to `u_dispatch.tag_q[73]`; build 17: 213.8 ps at SS | `make check-clock-tree`, `make check-flat-timing` on builds 20 and 17 |
+| Top static IR drop | <= 1.5% | build 20: 1.226% on VDD (7.72 mV at register file 0) and 1.335% on VSS (8.41 mV at register file 1), fed at the bump sites; build 17: 1.81% and 1.83% | `build/s-top-20i` (runs/top_final_9.rst); `build/s-top-17` |
 | Top LVS | pass | build 20: fails on two shorts on M6 at x 595 um in the band, among the router's 17 violations; build 17: one short and 7 M2 wires of the database missing from the GDS, which do not recur | `build/s-top-20f` (runs/top_final_9.rst); `build/s-top-17` |
 | Top scan shift | every chain | not yet run on a final routed top; on build 20's global-route database and on its detailed route before the routed ECO all 36 chains (66,737 flops) shift | `make check-scan-top` (a row in `signoff/pending`); the same script on `5_1_grt.odb` (runs/top_route_7.rst) |
-| Flat timing, func and shift, SS and FF | setup and hold >= 0 | build 17: core clock setup -52.8 ps at SS in func (shift met); hold +18.0 ps at SS and +4.9 ps at FF, inside the tiles +18.0 and +6.5 ps; fabric clock hold +45.5 and +15.7 ps; skew 213.8 ps at SS, 156.5 ps at FF | `make check-flat-timing` on build 17 |
+| Flat timing, func and shift, SS and FF | setup and hold >= 0 | build 20: core clock setup -113.8 ps at SS in func, +2,319.1 ps in shift; hold +2.3 ps at SS and -3.2 ps at FF (port `res_ready` to `u_commit.res_valid_q`, both modes), inside the tiles +12.4 and +1.7 ps; fabric clock hold +56.4 and +24.1 ps; skew 247.6 ps at SS, 170.3 ps at FF; build 17: setup -52.8 ps, hold +18.0 and +4.9 ps | `make check-flat-timing` on builds 20 (runs/top_final_9.rst) and 17 |
 | Channels between tiles | <= 12 um | 10.020 um in both rows | `make check-channels` on builds 19 and 20 after global route |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
 | Fill rate, 60 beats (from the first beat offered to the 60th accepted, `fill_valid` held high) | 76 (transform) and 136 (vertex) cycles at idle, 96 and 256 under dispatch | 60 cycles for transform beats and 117 for vertex beats at idle, 79 and 230 under dispatch | top bench, `test=fill_rate`, `build/s-top-mut5` |
@@ -151,6 +151,8 @@ Closed:
   flow's extraction, `make check-scan-enable-top` passes: 5,937 scan flops, 13 clock gates and 16 tile `scan_en`
   pins timed, latest arrival 8,063.8 ps, worst setup +2,309.1 ps at `u_tile15/scan_en` and worst hold +50.7 ps
   (after global route, on the placement estimate, it had failed on hold at -40.9 ps).
+- Static IR drop on build 20: 1.226% on VDD and 1.335% on VSS against 1.5%, fed at the bump sites, the worst at
+  the two register files at the west end (`build/s-top-20i`); build 17 had 1.81% and 1.83%.
 - Gate-level simulation at the current RTL: build 20's synthesized netlist, the netlist of its global-route
   database and its routed netlist pass all 22 runs (`build/s-top-20gs`, `build/s-top-20t`, and `build/s-top-20g` from `signoff/mhv_top.toml` on `6_final.odb`, which removes the gatesim row from `signoff/pending`). Build 17's netlists
   failed every run at 9.120 ns (hreadyout 1 and hresp 1 on an idle bus), where the response registers' next state
@@ -175,15 +177,12 @@ Open:
   whose clock came at 907 ps against 702 ps at the lane registers. Balancing the taps again on the routed
   extraction is the change this calls for, not made; the route of the ECO's changed nets cost 91 ps of setup on
   build 20 (126 ps on build 19).
-- Build 17's timing and routing (runs/top_final_8.rst). Sign-off's timing groups give setup -52.8 ps at SS on 59
-  endpoints, 96 slew misses at SS and the port-register skew at 63.9 ps against 58.8 ps, and the router left 30
-  violations on M6 and V5 in the band, most between the transform SRAMs' write data and the clock trunk. 64 of the
-  80 nets with slew misses are routed from the middle gap to east of the vertex SRAMs out of the band, through the
-  channels between tiles and along the die edge; the worst setup path runs from `u_dispatch.phase_q[1]` to a lane
-  register of the east half through weak buffers across the vertex SRAMs. Flat timing in both modes at SS and FF
-  fails only on that setup path and on the skew (`make check-flat-timing`). Build 19, with the wider band channel,
-  ends its routed ECO with 50 slew misses on the flow's extraction; whether its nets still leave the band was not
-  looked at.
+- Flat timing of build 20 (`make check-flat-timing`) fails on setup at SS (-113.8 ps, the path that sign-off
+  names), on the flat skew (247.6 ps at SS, 170.3 ps at FF) and on core clock hold at FF: -3.2 ps from the port
+  `res_ready` to `u_commit.res_valid_q`, in both modes. Sign-off, which times ports with their budgets after the
+  tree, gives +3.3 ps as its worst hold at FF; why the two differ on that port was not followed. Build 17's 96 slew
+  misses, most on nets routed out of the band, fell to 9 on build 20 (`build/s-top-20s`); where build 20's nets
+  run was not looked at.
 - Congestion in the band. Across the vertex SRAMs only M6 runs east to west, and 1,911 nets cross x 685 um over
   `u_vert_ram2` on build 14r1's repaired placement, 1,535 of them repair-buffer nets. 3,955 of build 17's hold buffers from the repair at
   global route stand in the middle gap between the SRAM groups, the worst at the fill entries' data inputs from the
@@ -192,12 +191,6 @@ Open:
   resistance on the first route than on the last one, which spreads the registers' clocks three to five times
   wider than the placement estimate; the cause was not found, and the repair round reads the placement estimate
   for the clock nets instead (`d9ea4be`, runs/top_final_7.rst).
-- Static IR drop: 1.81% (VDD) and 1.83% (VSS) on build 17 against 1.5%, with the register files across a VSS bump
-  row and the VDD row above it and their own M7 straps (`7540e78`); 2.54% and 3.41% on build 8g before that. Only 12
-  VDD and 16 VSS points are over 1.5%, at two spots: six trunk, H-tree and clock gate tap buffers on adjacent rows
-  at x 457 um, and the clock tap of column 0 between the register files at x 40 um (`build/s-top-17`). Build 19
-  keeps the tree buffers apart (`fa41ceb`); the tap by the register files is unchanged, and with the higher die the
-  register files sit 5 um further north of their bump rows. No sign-off drop of build 19 exists yet.
 - Sign-off's routing rules on build 17 count 53,817 minimum-area and 9,334 corner-spacing violations. The routed
   ECO's extraction in the route's session had dropped every router patch from the database (94,289 patch shapes
   before it, none in the final DEF), which accounts for the minimum-area count; commit `1ec7b60` moves that
@@ -207,9 +200,9 @@ Open:
 - LVS on build 20 fails on two shorts on M6 at x 595 um in the band, which are among the router's 17 violations
   (`build/s-top-20f`). Build 17's seven M2 wires missing from the GDS (each at a scan flop's SI pin, where the
   router's wire ended with a 3 nm piece) do not recur on build 20.
-- Clock insertion and flat skew: 853.8 ps and 213.8 ps at SS on build 17 (823.9 and 127.3 ps on build 8b), against
-  595 and 100 ps. On build 17 the earliest sink is the read clock pin of register file 0, which sits on the root of
-  a local tree, and the latest a candidate buffer entry. Each trunk and
+- Clock insertion and flat skew: 917.6 ps and 247.6 ps at SS on build 20, against 595 and 100 ps (build 17: 853.8
+  and 213.8 ps). On build 20 the earliest sink is the clock pin of transform SRAM 1 and the latest
+  `u_dispatch.tag_q[73]`; the trunk from the southwest corner is about 110 um longer than build 19's. Each trunk and
   H-tree stage of about 130 um takes 55 to 65 ps, since the extraction gives the trunk rule's 0.16 um wires the
   resistance of the minimum width, and stage lengths of 100 to 250 um did not lower the insertion
   (runs/top_route_5.rst, runs/top_final_5.rst). Clock-pin slew reached 179.2 ps at TT on 26 pins of build 8b.

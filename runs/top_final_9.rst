@@ -106,5 +106,19 @@ again alone, gives insertion 917.6 ps at SS to the latest of 66,678 registers (`
 595 ps, and skew 247.6 ps against 100 ps, the earliest sink being the clock pin of ``u_caches.u_xform_ram1``
 (build 17: 853.8 and 213.8 ps).
 
-Not run on build 20 in this record: the drc check, the whole ``signoff`` run and the scan shift check on the routed
-top.
+Scan shift on the routed top
+----------------------------
+
+``make check-scan-top`` on ``5_route.odb`` with the routed tile, started when the route stage ended (67 minutes of
+Icarus simulation beside the final report and the checks above)::
+
+   FIGURE mhv_top_scan_flops 66737
+   FIGURE mhv_top_unchained_scan_flops 0
+   CHECK mhv_top_scan_shift PASS 36 chains of 71 to 2780 flops (66737 in all) shifted 2844 cycles, every bit out
+   after exactly its chain length with the traced inversions
+
+It wrote the top's chain file, ``build/mhv_top/views/mhv_top_scan_chains.txt`` (36 chains, shift with ``scan_en``
+high on ``clk`` and ``hclk``). The chains and their counts are those of the global-route database
+(runs/top_route_7.rst), and they still shift after the routed ECO's repairs and route.
+
+Not run on build 20 in this record: the drc check and a whole ``signoff`` run.

@@ -84,7 +84,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Skew across the block, flat | <= 100 ps | build 20: 247.6 ps at SS and 170.3 ps at FF, from the clock pin of `u_caches.u_xform_ram1` to `u_dispatch.tag_q[73]`; build 17: 213.8 ps at SS | `make check-clock-tree`, `make check-flat-timing` on builds 20 and 17 |
 | Top static IR drop | <= 1.5% | build 20: 1.226% on VDD (7.72 mV at register file 0) and 1.335% on VSS (8.41 mV at register file 1), fed at the bump sites; build 17: 1.81% and 1.83% | `build/s-top-20i` (runs/top_final_9.rst); `build/s-top-17` |
 | Top LVS | pass | build 20: fails on two shorts on M6 at x 595 um in the band, among the router's 17 violations; build 17: one short and 7 M2 wires of the database missing from the GDS, which do not recur | `build/s-top-20f` (runs/top_final_9.rst); `build/s-top-17` |
-| Top scan shift | every chain | not yet run on a final routed top; on build 20's global-route database and on its detailed route before the routed ECO all 36 chains (66,737 flops) shift | `make check-scan-top` (a row in `signoff/pending`); the same script on `5_1_grt.odb` (runs/top_route_7.rst) |
+| Top scan shift | every chain | build 20, routed: all 36 chains (71 to 2,780 flops, 66,737 in all) shift 2,844 cycles with every bit out after its chain length; the top's chain file is written | `make check-scan-top` on build 20's `5_route.odb` (runs/top_final_9.rst); the same script on its global-route database and its route before the routed ECO (runs/top_route_7.rst) |
 | Flat timing, func and shift, SS and FF | setup and hold >= 0 | build 20: core clock setup -113.8 ps at SS in func, +2,319.1 ps in shift; hold +2.3 ps at SS and -3.2 ps at FF (port `res_ready` to `u_commit.res_valid_q`, both modes), inside the tiles +12.4 and +1.7 ps; fabric clock hold +56.4 and +24.1 ps; skew 247.6 ps at SS, 170.3 ps at FF; build 17: setup -52.8 ps, hold +18.0 and +4.9 ps | `make check-flat-timing` on builds 20 (runs/top_final_9.rst) and 17 |
 | Channels between tiles | <= 12 um | 10.020 um in both rows | `make check-channels` on builds 19 and 20 after global route |
 | Candidate throughput | 1 per 4 cycles | 4.00 cycles per candidate | top bench, `test=workload` |
@@ -153,6 +153,10 @@ Closed:
   (after global route, on the placement estimate, it had failed on hold at -40.9 ps).
 - Static IR drop on build 20: 1.226% on VDD and 1.335% on VSS against 1.5%, fed at the bump sites, the worst at
   the two register files at the west end (`build/s-top-20i`); build 17 had 1.81% and 1.83%.
+- The top's scan shift on the routed top: `make check-scan-top` on build 20's `5_route.odb` (the routed database
+  that the final report writes again as `6_final.odb`) traces all 36 chains, 71 to 2,780 flops and 66,737 in all,
+  and shifts 2,844 cycles with every bit out after exactly its chain length (67 minutes in Icarus); it wrote the
+  top's chain file, `build/mhv_top/views/mhv_top_scan_chains.txt`.
 - Gate-level simulation at the current RTL: build 20's synthesized netlist, the netlist of its global-route
   database and its routed netlist pass all 22 runs (`build/s-top-20gs`, `build/s-top-20t`, and `build/s-top-20g` from `signoff/mhv_top.toml` on `6_final.odb`, which removes the gatesim row from `signoff/pending`). Build 17's netlists
   failed every run at 9.120 ns (hreadyout 1 and hresp 1 on an idle bus), where the response registers' next state
@@ -222,9 +226,6 @@ Open:
   the project's own proofs stand in (`make check-mutant-survivors`, a tool row in `signoff/pending`): all 8
   survivors are proved unobservable at the pins. The read network of the tile has selects for 249 of its 384
   port and word pairs that the ROM never reads; generating them from the schedule is an open RTL change.
-- The top's scan shift (`make check-scan-top`, a row in `signoff/pending`) has no pass on a routed top. The top's
-  chains were last traced on a placed database (runs/top_place_2.rst), the check was not run on build 17, and the
-  top's chain file, which the check writes only when it passes, does not exist.
 - The top's abstract (LEF) and timing views (Liberty) are not written. The macro's hand-off needs at least the LEF.
 - A fabric reset that the synchronizer sees at a single `hclk` edge: an access taken at the first edge after
   `hresetn` rises is taken before the synchronized reset asserts, is cut by it and ends with OKAY without being

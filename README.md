@@ -29,8 +29,10 @@ buffers.
   ECO's route and through the final report and GDS (runs/top_final_9.rst), it ends with 17 router violations, and
   sign-off's timing groups give setup -113.8 ps at SS on 16 of 14,363 endpoints (TNS -956.5 ps; met at TT and FF),
   hold met at every corner (+3.3 ps at FF), 9 slew misses at SS and port-register skew 75.9 ps against 58.8 ps;
-  its routed netlist passes all 22 gate-level runs (`build/s-top-20t`, `build/s-top-20s`). No whole `signoff`
-  run of build 20 exists yet.
+  its routed netlist passes all 22 gate-level runs (`build/s-top-20t`, `build/s-top-20s`, `build/s-top-20g`).
+  LVS fails only on two of the router's violations (shorts), the static IR drop passes at 1.335%, and the scan
+  shift check passes on the routed top and writes its chain file. No whole `signoff` run of build 20 exists yet:
+  its drc check has not run.
 - The top around that tile before those changes is build 19 (RTL `06baca8`, runs/top_route_6.rst): with the band channel beside the
   vertex SRAMs widened from 22 to 32 um the die is 1119.96 x 279.99 um, and its first global route ended without
   overflow in 4 minutes, where build 18 at 22 um kept 206 overflow after 30 iterations. Its last global route gives
@@ -40,7 +42,7 @@ buffers.
   and setup -208.9 ps on the flow's extraction, with the worst paths at the east half's lane registers launched
   from gated registers whose clock comes about 200 ps later than the tree step's estimate had it. Its database
   was lost with the build folder before its final report, GDS and sign-off ran.
-- The last routed top is build 17, at RTL `495d267` and the tile's first outline (runs/top_final_8.rst): setup
+- The routed top before build 20 is build 17, at RTL `495d267` and the tile's first outline (runs/top_final_8.rst): setup
   -52.8 ps at SS after the routed ECO, hold met at every corner, 96 slew misses, and in the whole `signoff` run
   IR drop, routing, LVS and gate-level simulation fail (the run has no verdict, as its DRC check could not end).
   Its minimum-area and corner-spacing violations come from the router patches that the ECO's extraction dropped,
@@ -165,8 +167,9 @@ Closed:
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
 - CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc`, `6587a39`, `fa41ceb`,
-  `d870fe9` and `2352bc0` with an empty HOME in 15 min 50 s, 12 min 25 s, 11 min 32 s, 18 min 10 s and 19 min 41 s
-  on this machine, beside other runs (the last at the lowest priority beside the top's detailed route); since `25a832c` it takes the top through pin placement; its `signoff` run of
+  `d870fe9`, `2352bc0` and `4f547e0` with an empty HOME in 15 min 50 s, 12 min 25 s, 11 min 32 s, 18 min 10 s,
+  19 min 41 s and 19 min 27 s on this machine, beside other runs (`2352bc0` at the lowest priority beside the top's
+  detailed route, `4f547e0` beside sign-off's routing rules); since `25a832c` it takes the top through pin placement; its `signoff` run of
   the top's mutants (1.6d) caught 25 of 30 again, with the same 8 survivors.
 
 Open:

@@ -77,7 +77,10 @@ simulation):
   ``net27720`` to ``net33791``, both on M6 at x 595 um, y 143 um, among the router's 17 violations. Build 17's seven
   M2 wires missing from the GDS do not recur.
 - routing: the shorts item names the same two shorts; the rules item could not run, since its OpenROAD process was
-  killed when the machine ran out of memory with the flat timing check and the run's other tools beside it.
+  killed when the machine ran out of memory with the flat timing check and the run's other tools beside it. Run
+  again alone (``build/s-top-20w``, 35 minutes), the rules count 3 violations, all on M6 at x 595 um, y 143 um: the
+  two shorts and one metal spacing between ``clknet_2_1_0_clock_gated_0`` and ``clock_trunk_4_clk``. Build 17's
+  53,817 minimum-area and 9,334 corner-spacing violations do not recur.
 - ir: VSS was analysed; VDD stopped, since 88 of the VDD feed points that ``make top-bumps`` wrote lie at y 279 um,
   past the north ends of the M9 straps on the die of 279.99 um (the pads of the top bump row overhang the straps).
   ``scripts/bumps.tcl`` now keeps each point within its strap's extent. With the points rewritten (2,464 on VDD,

@@ -81,7 +81,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Top hold | slack >= 0 | build 20: +30.9, +19.1 and +3.3 ps at SS, TT and FF, both modes; build 17: +34.3, +16.4 and +4.9 ps | `build/s-top-20t`; `build/s-top-17t` |
 | Top slew | within the library limits | build 20: 9 pins over at SS, 1 at TT and FF, worst `wire34033/A` 351.2 ps against 320 ps; build 17: 96 at SS | `build/s-top-20t`; `build/s-top-17t` |
 | Top clock-pin slew, port-register skew | 60 ps at TT, 58.8 ps | build 20: 44.9 ps; skew 75.9 ps at SS on 81 of 1,723 port registers (142 at TT and FF), mean 771.9 ps; build 17: 43.2 ps, 63.9 ps | `build/s-top-20t`; `build/s-top-17t` |
-| Top routability | no overflow, no router violation | build 20: first and last global route 0 overflow (the first after 10 extra iterations), detailed route 14 violations after 17 passes and 17 after the routed ECO's route (16 on M6 in the band); build 19: first and last global route 0 overflow (build 18 at the 22 um band channel: 206 after the first route), detailed route 24 violations after 17 passes and 35 after the routed ECO's route; build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_final_9.rst, runs/top_route_6.rst, runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
+| Top routability | no overflow, no router violation | build 20: first and last global route 0 overflow (the first after 10 extra iterations), detailed route 14 violations after 17 passes and 17 after the routed ECO's route (16 on M6 in the band), sign-off's routing rules 3 (2 shorts and a spacing on M6); build 19: first and last global route 0 overflow (build 18 at the 22 um band channel: 206 after the first route), detailed route 24 violations after 17 passes and 35 after the routed ECO's route; build 17: last global route 0 overflow, detailed route 26 violations after 17 passes and 30 after the routed ECO's route (all on M6 and V5 in the band); at sign-off 53,817 minimum-area and 9,334 corner-spacing violations, the former from the router patches that the ECO's extraction dropped; build 8b: 2 | runs/top_final_9.rst, `build/s-top-20w`, runs/top_route_6.rst, runs/top_final_7.rst, runs/top_final_8.rst, `build/s-top-17` |
 | Top insertion, pin to any flop | <= 595 ps | build 20: 917.6 ps at SS, flat (latest sink `u_dispatch.tag_q[73]`); build 17: 853.8 ps | `make check-clock-tree` on build 20 (runs/top_final_9.rst) and build 17 (runs/top_final_8.rst) |
 | Skew across the block, flat | <= 100 ps | build 20: 247.6 ps at SS and 170.3 ps at FF, from the clock pin of `u_caches.u_xform_ram1` to `u_dispatch.tag_q[73]`; build 17: 213.8 ps at SS | `make check-clock-tree`, `make check-flat-timing` on builds 20 and 17 |
 | Top static IR drop | <= 1.5% | build 20: 1.226% on VDD (7.72 mV at register file 0) and 1.335% on VSS (8.41 mV at register file 1), fed at the bump sites; build 17: 1.81% and 1.83% | `build/s-top-20i` (runs/top_final_9.rst); `build/s-top-17` |
@@ -198,12 +198,10 @@ Open:
   resistance on the first route than on the last one, which spreads the registers' clocks three to five times
   wider than the placement estimate; the cause was not found, and the repair round reads the placement estimate
   for the clock nets instead (`d9ea4be`, runs/top_final_7.rst).
-- Sign-off's routing rules on build 17 count 53,817 minimum-area and 9,334 corner-spacing violations. The routed
-  ECO's extraction in the route's session had dropped every router patch from the database (94,289 patch shapes
-  before it, none in the final DEF), which accounts for the minimum-area count; commit `1ec7b60` moves that
-  extraction into a process of its own, and build 19 is the first route to run it. The corner-spacing violations
-  point to the same loss: 8,043 of the 8,725 distinct markers in the check's window reports lie within 60 nm of a
-  patch of the route before the ECO (a match of places, not a rerun of the check).
+- Sign-off's routing rules on build 20 count 3 violations, all on M6 at x 595 um, y 143 um in the band: two shorts
+  (which LVS names too) and one spacing between a gated clock net and the clock trunk (`build/s-top-20w`). Build
+  17 counted 53,817 minimum-area and 9,334 corner-spacing violations from the router patches that its ECO's
+  extraction dropped; since `1ec7b60` that extraction runs in a process of its own, and none recur.
 - LVS on build 20 fails on two shorts on M6 at x 595 um in the band, which are among the router's 17 violations
   (`build/s-top-20f`). Build 17's seven M2 wires missing from the GDS (each at a scan flop's SI pin, where the
   router's wire ended with a 3 nm piece) do not recur on build 20.

@@ -50,6 +50,7 @@ signoff-build:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-views
 
 signoff-tile:
 	signoff run signoff/mhv_tile.toml -j 8 --out $(SIGNOFF_OUT)/mhv_tile

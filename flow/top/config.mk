@@ -19,6 +19,7 @@ TILE_VIEWS ?= $(PROJECT_DIR)/build/mhv_tile/views
 TILE_LEF ?= $(PROJECT_DIR)/build/mhv_tile/results/asap7/mhv_tile/base/mhv_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_VIEWS)/mhv_tile_SS.lib
 export TILE_FAST_LIB ?= $(TILE_VIEWS)/mhv_tile_FF.lib
+export TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/mhv_tile_TT.lib
 TILE_GDS ?= $(PROJECT_DIR)/build/mhv_tile/results/asap7/mhv_tile/base/6_final.gds
 
 # cache and reorder SRAMs from the platform, which ship a single view
@@ -41,6 +42,8 @@ export ASAP7_USE_VT = LVT RVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(RAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(RAM_LIBS)
+# read only for the typical timing view of the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB) $(RAM_LIBS)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl

@@ -9,7 +9,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = build/mhv_top/results/asap7/mhv_top/base
 
-.PHONY: top-synth top-floorplan top-pins top-check top-place top-cts top-grt top-grt-final top-route top-final top-figure
+.PHONY: top-synth top-floorplan top-pins top-check top-place top-cts top-grt top-grt-final top-route top-final top-figure top-views
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -67,3 +67,21 @@ top-figure:
 	FIGURE_ODB=$(FIGURE_ODB) FIGURE_DEF=$(FIGURE_DIR)/top.def FIGURE_MARKS=$(FIGURE_DIR)/marks.txt \
 		openroad -no_init -no_splash -exit flow/top/figure.tcl
 	$(PYTHON_EXE) flow/top/figure.py $(FIGURE_DIR)/top.def $(FIGURE_DIR)/marks.txt $(FIGURE_DIR)/lefs.txt $(FIGURE_PNG)
+
+# timing views and abstract of the routed top
+# Each corner is written in an openroad session of its own, because with several loaded the
+# fast view takes the slow delays.
+TOP_VIEWS_DIR = $(CURDIR)/build/mhv_top/views
+TOP_VIEW = TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl
+
+top-views:
+	@test -s $(TOP_RESULTS)/6_final.odb || { echo "top-views: no final top in $(TOP_RESULTS)"; exit 1; }
+	mkdir -p $(TOP_VIEWS_DIR)
+	rm -f $(TOP_VIEWS_DIR)/mhv_top_SS.lib $(TOP_VIEWS_DIR)/mhv_top_TT.lib $(TOP_VIEWS_DIR)/mhv_top_FF.lib $(TOP_RESULTS)/mhv_top.lef
+	TOP_VIEW_CORNER=SS $(TOP_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_SS
+	TOP_VIEW_CORNER=TT $(TOP_VIEW) CORNERS=typical RUN_LOG_NAME_STEM=views_TT
+	TOP_VIEW_CORNER=FF $(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_FF
+	@for view in $(TOP_VIEWS_DIR)/mhv_top_SS.lib $(TOP_VIEWS_DIR)/mhv_top_TT.lib $(TOP_VIEWS_DIR)/mhv_top_FF.lib $(TOP_RESULTS)/mhv_top.lef; do \
+		test -s $$view || { echo "top-views: $$view was not written"; exit 1; }; \
+	done
+	@echo "top-views: SS, TT, FF and LEF written from 6_final"

@@ -17,6 +17,8 @@ layout (GDS)                        ``mhv_top/results/asap7/mhv_top/base/6_final
 netlist                             ``mhv_top/results/asap7/mhv_top/base/6_final.v``                  top
 parasitics (SPEF)                   ``mhv_top/results/asap7/mhv_top/base/6_final.spef``               top
 constraints                         ``flow/top/mhv_top.func.sdc``, ``flow/top/mhv_top.shift.sdc``     top
+timing (SS, TT, FF)                 ``mhv_top/views/mhv_top_{SS,TT,FF}.lib``                          top
+abstract                            ``mhv_top/results/asap7/mhv_top/base/mhv_top.lef``                top
 scan chains                         ``mhv_top/views/mhv_top_scan_chains.txt``                         top
 tile layout, netlist, parasitics    ``mhv_tile/results/asap7/mhv_tile/base/6_final.{gds,v,spef}``     tile
 tile timing (SS, TT, FF)            ``mhv_tile/views/mhv_tile_{SS,TT,FF}.lib``                        tile
@@ -24,8 +26,11 @@ tile abstract                       ``mhv_tile/results/asap7/mhv_tile/base/mhv_t
 tile scan chains                    ``mhv_tile/views/mhv_tile_scan_chains.txt``                       tile
 =================================== ================================================================= ==========
 
-The chip can time the macro flat, from both netlists with each level's SPEF, as the project's flat timing check
-does. The macro's abstract and its own timing views are not written yet.
+The timing views are written one corner at a time from the routed macro with its extraction and the flow's
+constraints at the functional clock periods. Those constraints leave ``scan_en`` free, so the views hold its arcs
+and those of the scan ports. They count clock arrivals from the ``clk`` and ``hclk`` pins with no source latency.
+The chip can also time the macro flat, from both netlists with each level's SPEF, as the project's flat timing
+check does.
 
 Power
 -----

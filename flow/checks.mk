@@ -14,10 +14,10 @@ TOP_MACRO_MODELS = --library sim/macros/fakeram7_64x256.sv \
 
 .PHONY: checks check-rtl check-four-state-tile check-four-state-top check-scan-tile check-scan-top \
 	check-scan-enable-tile check-scan-enable-top check-vt-tile check-vt-top check-channels check-flat-timing \
-	check-clock-tree check-mutant-survivors check-selftest check-selftest-layout
+	check-clock-tree check-mutant-survivors check-selftest check-selftest-layout check-views-tile check-views-top
 
 checks: check-rtl check-scan-tile check-scan-top check-scan-enable-tile check-scan-enable-top check-vt-tile \
-	check-vt-top check-channels
+	check-vt-top check-channels check-views-tile check-views-top
 
 check-rtl: check-four-state-tile check-four-state-top
 
@@ -98,6 +98,19 @@ MUTANT_CHECK = tests/mutants/check_survivors.sh
 check-mutant-survivors:
 	$(MUTANT_CHECK) tests/mutants/survivors.txt $(CHECK_DIR)/mutants
 
+# hand-off views against the netlist and the die
+VIEWS_CHECK = python3 scripts/check_views.py
+
+check-views-tile:
+	$(VIEWS_CHECK) --module mhv_tile --netlist $(TILE_RESULTS)/6_final.v --def $(TILE_RESULTS)/6_final.def \
+		--lef $(TILE_RESULTS)/mhv_tile.lef --slow build/mhv_tile/views/mhv_tile_SS.lib \
+		--typical build/mhv_tile/views/mhv_tile_TT.lib --fast build/mhv_tile/views/mhv_tile_FF.lib
+
+check-views-top:
+	$(VIEWS_CHECK) --module mhv_top --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
+		--lef $(TOP_RESULTS)/mhv_top.lef --slow build/mhv_top/views/mhv_top_SS.lib \
+		--typical build/mhv_top/views/mhv_top_TT.lib --fast build/mhv_top/views/mhv_top_FF.lib
+
 # self-test on deliberately bad inputs
 # expect_failure runs a check that must end with a CHECK ... FAIL line naming the given fault.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
@@ -116,6 +129,10 @@ TWIN_FUNC_SS = FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=$(TWIN)/twin_top.func.sdc
 TWIN_TOP_SPEF = $(TWIN)/twin_top.final.spef
 TWIN_TILE_SPEF = $(TWIN)/twin_tile.final.spef
 EDIT_SPEF = awk -f $(TWIN)/edit_spef.awk
+
+VIEWS = tests/views
+VIEWS_PAIR = --module pair --netlist $(VIEWS)/pair.v --def $(VIEWS)/pair.def --slow $(VIEWS)/pair_SS.lib \
+	--typical $(VIEWS)/pair_TT.lib
 
 define expect_failure
 	$(1) > $(2) 2>&1; status=$$?; cat $(2); \
@@ -176,6 +193,13 @@ check-selftest:
 	$(call expect_failure,$(TWIN_DESIGN) $(TWIN_FUNC_SS) FLAT_TOP_SPEF=$(TWIN_TOP_SPEF) FLAT_BLOCK_SPEF=$(SELFTEST_DIR)/twin_tile_late_leaf.spef $(TWIN_STA) scripts/flat_timing.tcl,$(SELFTEST_DIR)/twin_tile_late_leaf.log,block_hold FAIL -49.4 ps)
 	sed -e 's/-period 1176/-period 150/' $(TWIN)/twin_top.func.sdc > $(SELFTEST_DIR)/twin_fast.sdc
 	$(call expect_failure,$(TWIN_DESIGN) FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=$(SELFTEST_DIR)/twin_fast.sdc FLAT_TOP_SPEF=$(TWIN_TOP_SPEF) FLAT_BLOCK_SPEF=$(TWIN_TILE_SPEF) $(TWIN_STA) scripts/flat_timing.tcl,$(SELFTEST_DIR)/twin_fast.log,setup_core_clk FAIL -776.4 ps)
+
+	$(VIEWS_CHECK) $(VIEWS_PAIR) --lef $(VIEWS)/pair.lef --fast $(VIEWS)/pair_FF.lib
+	$(call expect_failure,$(VIEWS_CHECK) $(VIEWS_PAIR) --lef $(VIEWS)/pair.lef --fast $(VIEWS)/pair_SS.lib,$(SELFTEST_DIR)/views_slow_fast.log,q clock to output 300.0 ps at SS)
+	sed -e '/PIN d\[1\]/,/END d\[1\]/d' $(VIEWS)/pair.lef > $(SELFTEST_DIR)/pair_no_d1.lef
+	$(call expect_failure,$(VIEWS_CHECK) $(VIEWS_PAIR) --lef $(SELFTEST_DIR)/pair_no_d1.lef --fast $(VIEWS)/pair_FF.lib,$(SELFTEST_DIR)/views_no_d1.log,abstract: 1 netlist ports missing)
+	sed -e 's/SIZE 10.8 BY 5.4/SIZE 10.8 BY 5.94/' $(VIEWS)/pair.lef > $(SELFTEST_DIR)/pair_tall.lef
+	$(call expect_failure,$(VIEWS_CHECK) $(VIEWS_PAIR) --lef $(SELFTEST_DIR)/pair_tall.lef --fast $(VIEWS)/pair_FF.lib,$(SELFTEST_DIR)/views_tall.log,abstract size 10.8 x 5.94 um)
 
 	grep -v ' open ' tests/mutants/survivors.txt > $(SELFTEST_DIR)/mutants_proved.txt
 	$(MUTANT_CHECK) $(SELFTEST_DIR)/mutants_proved.txt $(SELFTEST_DIR)/mutants_proved

@@ -124,4 +124,46 @@ It wrote the top's chain file, ``build/mhv_top/views/mhv_top_scan_chains.txt`` (
 high on ``clk`` and ``hclk``). The chains and their counts are those of the global-route database
 (runs/top_route_7.rst), and they still shift after the routed ECO's repairs and route.
 
-Not run on build 20 in this record: the drc check and a whole ``signoff`` run.
+Hold at FF, flat and in sign-off
+--------------------------------
+
+The flat check's FF hold miss at ``res_ready`` (-3.2 ps) and sign-off's +3.3 ps differ in the register that the
+port budgets count from. ``at_mean_arrival`` in the constraints takes the register nearest the mean clock arrival
+of the registers it sees. Two ``sta`` sessions at FF in func, loaded exactly as ``scripts/flat_timing.tcl`` loads
+the design (``flat_load_only`` set), printed the chosen reference, the means and the port's hold path, the second
+after ``set_input_delay 0 -min -clock core_clk -reference_pin`` on sign-off's reference::
+
+   flat reference          u_tile13/g_fma[0].u_fma.sum_row_q2[64]$_DFF_P_/CLK, early arrival 459.2 ps
+   flat mean               493.8 ps over 66,678 register and SRAM clock pins
+   top-level mean          508.2 ps over 5,878 of them outside the tiles
+   sign-off's reference    u_caches.g_xform_lane[2].u_lane.capture_q[152]$_DFF_P_/CLK (effective.sdc of
+                           build/s-top-20s at FF), early arrival 475.0 ps, late 541.4 ps
+   res_ready hold          -3.2 ps against the flat reference, +12.7 ps against sign-off's
+
+Sign-off reads the tiles and SRAMs as macros and leaves them out of the mean, so its budgets count from a
+register about 16 ps later at FF. The flat check is left as written and still fails.
+
+Abstract and timing views
+-------------------------
+
+``make top-views`` (commit ``6b13cc9``) wrote ``mhv_top.lef`` and ``mhv_top_{SS,TT,FF}.lib`` from ``6_final.odb``
+and ``6_final.spef`` with ``flow/top/mhv_top.flow.sdc``, each corner in a session of its own that reads the
+tile's view of that corner. Each session's worst paths match sign-off's:
+
+======== ============== ============ ================================
+Corner   setup, core    hold, core   ``clk`` to ``res_valid``, 1.44 fF
+======== ============== ============ ================================
+SS       -113.77 ps     +30.93 ps    1,288.1 ps
+TT       +132.10 ps     +19.10 ps    987.1 ps
+FF       +187.38 ps     +3.32 ps     812.6 ps
+======== ============== ============ ================================
+
+The abstract is 1119.96 x 279.99 um with 981 pins (979 signal pins, ``VDD`` and ``VSS``). ``make check-views-top``
+holds the abstract and the three views to the netlist's ports, the abstract to the die and each clock-to-output
+arc to SS > TT > FF::
+
+   CHECK mhv_top_views PASS 979 ports in the netlist, abstract and three timing views, abstract 1119.96 x 279.99 um
+   as the die, 208 clock-to-output arcs ordered SS > TT > FF
+
+The same check on the tile's views passes with 211 ports and 140 arcs. Its self-test fails on a fast view that
+is the slow one, on an abstract without one pin and on a taller abstract.

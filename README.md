@@ -113,8 +113,8 @@ Closed:
   slice placement, clock tree with leaf buffers, routing on M1 to M5, fill, GDS, a routed ECO step, timing views
   at SS, TT and FF written one corner a session from an SDC without driving cells, and its scan chain file.
 - Own checks with self-tests: scan shift through every chain (which writes the level's chain file when it passes),
-  four-state reset, SLVT share, channels, floorplan, the top's clock pin, scan enable timing, flat timing and clock
-  tree.
+  four-state reset, SLVT share, channels, floorplan, the top's clock pin, scan enable timing, flat timing, clock
+  tree and the hand-off views.
 - The top's floorplan: two rows of eight tiles (the north row mirrored) around a band that holds the commit logic
   and register files at the west end and the six cache SRAMs at the middle, the fill pins in the channel between
   columns 3 and 4, and the grid under the bumps with sign-off fed at the bump sites (runs/top_final_3.rst).
@@ -163,6 +163,13 @@ Closed:
   database and its routed netlist pass all 22 runs (`build/s-top-20gs`, `build/s-top-20t`, and `build/s-top-20g` from `signoff/mhv_top.toml` on `6_final.odb`, which removes the gatesim row from `signoff/pending`). Build 17's netlists
   failed every run at 9.120 ns (hreadyout 1 and hresp 1 on an idle bus), where the response registers' next state
   in the fabric reset came from the random start; `06baca8` mended that.
+- The top's abstract and timing views: `make top-views` writes `mhv_top.lef` (1119.96 x 279.99 um, 979 signal
+  pins and the supply pair) and a Liberty view at SS, TT and FF, each corner in an openroad session of its own,
+  from build 20's `6_final.odb` with its extraction and the flow's constraints (`6b13cc9`). Each session's worst
+  setup and hold equal sign-off's (-113.77, +132.10 and +187.38 ps setup, +30.93, +19.10 and +3.32 ps hold at SS,
+  TT and FF), and `clk` to `res_valid` at the smallest load is 1,288.1, 987.1 and 812.6 ps. `make
+  check-views-top` and `make check-views-tile` hold each level's abstract and views to its netlist's ports, the
+  abstract's size to the die, and every clock-to-output arc to SS > TT > FF; both pass (208 and 140 arcs).
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
@@ -186,8 +193,13 @@ Open:
   build 20 (126 ps on build 19).
 - Flat timing of build 20 (`make check-flat-timing`) fails on setup at SS (-113.8 ps, the path that sign-off
   names), on the flat skew (247.6 ps at SS, 170.3 ps at FF) and on core clock hold at FF: -3.2 ps from the port
-  `res_ready` to `u_commit.res_valid_q`, in both modes. Sign-off, which times ports with their budgets after the
-  tree, gives +3.3 ps as its worst hold at FF; why the two differ on that port was not followed. Build 17's 96 slew
+  `res_ready` to `u_commit.res_valid_q`, in both modes. Sign-off gives +3.3 ps as its worst hold at FF. The two
+  place the port budgets against different registers: `at_mean_arrival` in the constraints picks the register
+  nearest the mean clock arrival of the registers it sees, which flat are all 66,678 with the tiles' own (mean
+  493.8 ps at FF, reference `u_tile13/g_fma[0].u_fma.sum_row_q2[64]`, early arrival 459.2 ps), and in sign-off only
+  the top's, with the tiles and SRAMs as macros (reference `u_caches.g_xform_lane[2].u_lane.capture_q[152]`). The
+  same flat session at FF with sign-off's reference pin gives `res_ready` +12.7 ps (its early arrival 475.0 ps;
+  the mean of the top's 5,878 registers and SRAM clock pins is 508.2 ps). The check still fails as written. Build 17's 96 slew
   misses, most on nets routed out of the band, fell to 9 on build 20 (`build/s-top-20s`); where build 20's nets
   run was not looked at.
 - Congestion in the band. Across the vertex SRAMs only M6 runs east to west, and 1,911 nets cross x 685 um over
@@ -227,7 +239,6 @@ Open:
   the project's own proofs stand in (`make check-mutant-survivors`, a tool row in `signoff/pending`): all 8
   survivors are proved unobservable at the pins. The read network of the tile has selects for 249 of its 384
   port and word pairs that the ROM never reads; generating them from the schedule is an open RTL change.
-- The top's abstract (LEF) and timing views (Liberty) are not written. The macro's hand-off needs at least the LEF.
 - A fabric reset that the synchronizer sees at a single `hclk` edge: an access taken at the first edge after
   `hresetn` rises is taken before the synchronized reset asserts, is cut by it and ends with OKAY without being
   performed, where the interface gives ERROR. The registers unit bench's `short_fabric_reset` test fails on every

@@ -143,6 +143,36 @@ after ``set_input_delay 0 -min -clock core_clk -reference_pin`` on sign-off's re
 Sign-off reads the tiles and SRAMs as macros and leaves them out of the mean, so its budgets count from a
 register about 16 ps later at FF. The flat check is left as written and still fails.
 
+Margins of the late clock tap
+-----------------------------
+
+``make top-tap-report`` (``flow/top/tap_report.tcl``) reads ``6_final.odb`` with its extraction and the func
+constraints, one corner a session, names the tap that captures each failing setup endpoint and gives the margins
+of one tap's registers against every other tap. At SS, 15 of the 16 failing endpoints are captured under
+``clock_tap_5_1`` and one, ``cand_data[326]`` to ``u_cand_in.judge_fields_q[6]`` at -4.6 ps, under
+``clock_tap_0_1``::
+
+   tap report: clock_tap_5_1 drives 238 register clock pins, late arrival 802.7 to 846.4 ps
+   tap report: setup into it from other taps: 97 endpoints under 130 ps, worst -113.8 ps from
+      u_caches.g_vert_lane[0].u_lane.last_odd_q$_SDFFE_PN0P_/QN to u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q[34]$_DFF_P_/D
+   tap report: setup out of it to other taps: no endpoint under 130 ps
+   tap report: hold into it from other taps: 15 endpoints under 130 ps, worst 65.7 ps
+   tap report: hold out of it to other taps: 14 endpoints under 130 ps, worst 51.8 ps
+
+and at FF, where the same registers are clocked at 531.3 to 556.5 ps::
+
+   tap report: setup into it from other taps: no endpoint under 130 ps
+   tap report: setup out of it to other taps: no endpoint under 130 ps
+   tap report: hold into it from other taps: 16 endpoints under 130 ps, worst 12.5 ps from
+      u_caches.g_xform_lane[1].u_lane.g_side[1].lane_q[16]$_DFF_P_/QN to u_caches.g_xform_lane[2].u_lane.g_side[1].lane_q[5]$_DFF_P_/SI
+   tap report: hold out of it to other taps: 24 endpoints under 130 ps, worst 26.7 ps
+
+A clock under ``clock_tap_5_1`` later by 115 to 130 ps at SS would therefore clear its 15 endpoints without a
+setup miss out of it. At FF, about two thirds of that delay, the hold of up to 16 scan inputs fed from other
+taps would fall below zero (the worst by about 70 ps) and need hold buffers. The port path under
+``clock_tap_0_1`` is not changed by it. No change was made: the tap's delay buffers are placed by the clock tree
+step, so the change needs the route stage again.
+
 Abstract and timing views
 -------------------------
 

@@ -9,7 +9,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 TOP_RESULTS = build/mhv_top/results/asap7/mhv_top/base
 
-.PHONY: top-synth top-floorplan top-pins top-check top-place top-cts top-grt top-grt-final top-route top-final top-figure top-views
+.PHONY: top-synth top-floorplan top-pins top-check top-place top-cts top-grt top-grt-final top-route top-final top-figure top-views top-tap-report
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -85,3 +85,13 @@ top-views:
 		test -s $$view || { echo "top-views: $$view was not written"; exit 1; }; \
 	done
 	@echo "top-views: SS, TT, FF and LEF written from 6_final"
+
+# margins of one clock tap of the routed top against the others, at SS and FF
+TOP_TAP ?= clock_tap_5_1
+TOP_TAP_SLACK ?= 130
+TOP_TAP_REPORT = TOP_TAP=$(TOP_TAP) TOP_TAP_SLACK=$(TOP_TAP_SLACK) $(TOP_FLOW) run \
+	RUN_SCRIPT=$(CURDIR)/flow/top/tap_report.tcl
+
+top-tap-report:
+	$(TOP_TAP_REPORT) CORNERS=slow RUN_LOG_NAME_STEM=tap_report_SS
+	$(TOP_TAP_REPORT) CORNERS=fast RUN_LOG_NAME_STEM=tap_report_FF

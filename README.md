@@ -188,9 +188,13 @@ Open:
   end at the east half's lane registers (`u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q`), as on build 19:
   on build 20 the worst is launched at 818.4 ps from one tap and captured at 725.3 ps from another, and its data
   crosses the band through 18 buffers; on build 19 the launching registers sat behind the dispatch slot gate,
-  whose clock came at 907 ps against 702 ps at the lane registers. Balancing the taps again on the routed
-  extraction is the change this calls for, not made; the route of the ECO's changed nets cost 91 ps of setup on
-  build 20 (126 ps on build 19).
+  whose clock came at 907 ps against 702 ps at the lane registers. `make top-tap-report` on build 20 finds 15 of
+  the 16 failing endpoints under `clock_tap_5_1` (238 registers) and no setup path out of them under 130 ps, so a
+  clock later by 115 to 130 ps at SS under that tap would clear them; at FF it would take the hold of up to 16 scan
+  inputs from other taps below zero (worst now +12.5 ps), to be buffered (runs/top_final_9.rst). The tap's delay
+  buffers come from the clock tree hook on the placement estimate, so the change needs the route stage again and
+  is not made. The 16th endpoint is a port path, `cand_data[326]` at -4.6 ps. The route of the ECO's changed nets
+  cost 91 ps of setup on build 20 (126 ps on build 19).
 - Flat timing of build 20 (`make check-flat-timing`) fails on setup at SS (-113.8 ps, the path that sign-off
   names), on the flat skew (247.6 ps at SS, 170.3 ps at FF) and on core clock hold at FF: -3.2 ps from the port
   `res_ready` to `u_commit.res_valid_q`, in both modes. Sign-off gives +3.3 ps as its worst hold at FF. The two

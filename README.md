@@ -59,7 +59,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, with `scan_en` timed in shift; 28 before, when the record was compared | `build/s-tile-7` from `signoff/mhv_tile.toml` at `d870fe9` (the run wrote the record); `build/s-tile-5`, `build/s-tile-4` (runs/tile_final_4.rst) |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks passed with the record compared, `scan_en` timed in shift | `make signoff-tile` at `4aee213` (`build/signoff/mhv_tile`, the tile built at `94a7b46`, the same files as `build/s-tile-7`); `build/s-tile-7` at `d870fe9` (27 checks, the run wrote the record); `build/s-tile-5`, `build/s-tile-4` (runs/tile_final_4.rst) |
 | Scan enable in shift | every enable pin timed, slack >= 0 | tile: worst setup +4.420 ns at SS from `scan_en`, hold met; 3,864 enable pins timed. Top, build 20 routed: sign-off's shift setup +2,307.4 ps at SS, from `scan_en` to `u_tile15`, shift hold met at every corner; the own check on the final stage times all 5,966 enable pins, latest arrival 8,063.8 ps, setup +2,309.1 ps, hold +50.7 ps (after global route, on the placement estimate: hold -40.9 ps) | `build/s-tile-7`; `make check-scan-enable-tile`; `build/s-top-20t` (runs/top_final_9.rst); `make check-scan-enable-top` on `6_final.odb` and `5_1_grt.odb` |
 | Top clock pin | at the southwest corner | 0.192 um east of the corner on the south edge (2 um allowed) | `make top-check` on build 20 |
 | Tile setup at SS | slack >= 0 | +4.5 ps (routed, extracted) | `build/s-tile-4` |
@@ -174,10 +174,11 @@ Closed:
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
 - CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc`, `6587a39`, `fa41ceb`,
-  `d870fe9`, `2352bc0` and `4f547e0` with an empty HOME in 15 min 50 s, 12 min 25 s, 11 min 32 s, 18 min 10 s,
-  19 min 41 s and 19 min 27 s on this machine, beside other runs (`2352bc0` at the lowest priority beside the top's
-  detailed route, `4f547e0` beside sign-off's routing rules); since `25a832c` it takes the top through pin placement; its `signoff` run of
-  the top's mutants (1.6d) caught 25 of 30 again, with the same 8 survivors.
+  `d870fe9`, `2352bc0`, `4f547e0` and `4aee213` with an empty HOME in 15 min 50 s, 12 min 25 s, 11 min 32 s,
+  18 min 10 s, 19 min 41 s, 19 min 27 s and 24 min 16 s on this machine, beside other runs (`2352bc0` at the
+  lowest priority beside the top's detailed route, `4f547e0` beside sign-off's routing rules, `4aee213` beside
+  whole `signoff` runs of the tile and the top); since `25a832c` it takes the top through pin placement; its
+  `signoff` run of the top's mutants (1.6d) caught 25 of 30 again, with the same 8 survivors.
 
 Open:
 

@@ -64,6 +64,7 @@ top_route_7 (20)   top   detail pass 16  -140.7   -4,425    -60.4     0         
 top_route_7 (20)   top   ECO repairs     -22.6    -49       +5.0      0          --     --         top_route_7.rst
 top_final_9 (20)   top   routed ECO      -113.8   -952      +3.3      0          17     --         top_final_9.rst
 top_final_9 (20)   top   routed, GDS     -113.8   -957      +30.9     0          17     7,021 um2  top_final_9.rst
+top_final_9 (20)   top   whole sign-off  -113.8   -957      +30.9     0          17     7,021 um2  top_final_9.rst
 ================== ===== =============== ======== ========= ========= ========== ====== ========== =====================
 
 An asterisk marks the overflow of a route with no iterations, where the stock iterations did not finish. Timing
@@ -111,4 +112,5 @@ route, which did not run in that record.
 
 Rows of ``top_final_9``: build 20's second route stage from the same ``5_1_grt.odb``, the routed ECO and its route on
 the ECO's extraction with the slow and fast corners loaded together (hold at FF), and sign-off's timing groups on
-the routed database (hold at SS; +3.3 ps at FF).
+the routed database (hold at SS; +3.3 ps at FF). The last row is the whole ``signoff`` run of the same database
+(``build/s-top-20b``): drc passes, and sign-off's routing rules count 3 of the router's 17 violations.

@@ -124,6 +124,49 @@ It wrote the top's chain file, ``build/mhv_top/views/mhv_top_scan_chains.txt`` (
 high on ``clk`` and ``hclk``). The chains and their counts are those of the global-route database
 (runs/top_route_7.rst), and they still shift after the routed ECO's repairs and route.
 
+Whole sign-off runs
+-------------------
+
+``make signoff-top`` ran ``signoff/mhv_top.toml`` whole on ``6_final.odb`` and its GDS, alone on the machine, at
+commit ``b867a9c`` (``build/s-top-20a``). Its verdict was FAIL on the levels check alone, since no whole run of
+the tile lay under ``build/signoff``::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mhv_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+Without the tile's run, power also counted each tile by its Liberty view alone (92.89 mW in all). ``make
+signoff-tile`` then passed on the unchanged tile (``build/signoff/mhv_tile``, SIGNOFF PASS, 28 checks with the
+record compared), and the top ran whole again with ``--record`` at ``4aee213`` (``build/s-top-20b``, 1 h 50 min)::
+
+   PASS  drc          3 of 3 items passed, 5497 s
+           note: the deck ran on 628 of the die's 3136 windows; --seed draws others
+           note: 398462 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row mhv_top:record: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mhv_top (not signed off): 23 passed; failed: record; open: mutants, routing, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The drc check, which build 17's run could not finish, passes on build 20 in the 628 windows that it draws. The
+record item failed only because its pending row had nothing left to hold, and the row is removed with the
+figures committed (``06746df``). Every other failure is one of the pending rows: setup at SS, port-register skew,
+slew, the three routing violations and the two LVS shorts on M6, and the top's mutants (a tool row). Figures of
+the run:
+
+=============================== =============================================================================
+Figure                          build 20, ``build/s-top-20b``
+=============================== =============================================================================
+checks                          23 pass, 6 open, 4 not applicable
+setup / hold, worst corner      -113.8 ps at SS / +3.3 ps at FF
+power, workload                 211.07 mW, of which 174.64 mW in the tiles and SRAMs
+static IR drop                  1.335% (VSS)
+drc                             0 violations in 628 windows
+routing-rule violations         3, all on M6 at x 595 um
+cells, all levels               514,282 (52,309 placed in the top, 7,021.2 um2)
+wire length, vias               2,061,217 um, 683,110
+=============================== =============================================================================
+
 Hold at FF, flat and in sign-off
 --------------------------------
 

@@ -23,7 +23,8 @@ buffers.
   merge's total order, the AHB-Lite slave that judges an access where its address phase is taken, `clk` at the
   die's southwest corner, and `scan_en` timed in shift at both levels. Its last global route ends without overflow
   at setup -121.6 ps (TNS -3,191 ps), hold -7.9 ps and 82 slew misses on the estimate. The tile, rebuilt from its
-  unchanged scripts, passes a whole `signoff` run with the new shift constraints (`build/s-tile-7`). Build 20's
+  unchanged scripts, passes a whole `signoff` run with the new shift constraints (`build/s-tile-7`, and again at
+  `4aee213` in `build/signoff/mhv_tile`). Build 20's
   detailed route ends with 14 router violations after 17 passes (build 19: 24), and the routed ECO's repairs reach
   setup -22.6 ps, hold +5.0 ps and 8 slew misses on the ECO's extraction (build 19: -83.2 ps). Routed with the
   ECO's route and through the final report and GDS (runs/top_final_9.rst), it ends with 17 router violations, and
@@ -31,8 +32,11 @@ buffers.
   hold met at every corner (+3.3 ps at FF), 9 slew misses at SS and port-register skew 75.9 ps against 58.8 ps;
   its routed netlist passes all 22 gate-level runs (`build/s-top-20t`, `build/s-top-20s`, `build/s-top-20g`).
   LVS fails only on two of the router's violations (shorts), the static IR drop passes at 1.335%, and the scan
-  shift check passes on the routed top and writes its chain file. No whole `signoff` run of build 20 exists yet:
-  its drc check has not run.
+  shift check passes on the routed top and writes its chain file. A whole `signoff` run of build 20
+  (`build/s-top-20b`, at `4aee213`, with the tile's whole run beside it) passes 23 checks, drc among them (0
+  violations in the 628 windows it draws), and leaves slack, clocks, electrical, routing, lvs and mutants open,
+  each in a pending row. It wrote the top's record, and its one failure was the record's pending row, which
+  signoff asked to remove and which is removed (runs/top_final_9.rst).
 - The top around that tile before those changes is build 19 (RTL `06baca8`, runs/top_route_6.rst): with the band channel beside the
   vertex SRAMs widened from 22 to 32 um the die is 1119.96 x 279.99 um, and its first global route ended without
   overflow in 4 minutes, where build 18 at 22 um kept 206 overflow after 30 iterations. Its last global route gives
@@ -49,9 +53,11 @@ buffers.
   which commit `1ec7b60` prevents from build 19 on.
 
 Figures name their run. The tile's come from commit `151e0bc` (`build/s-tile-4`), `06baca8`
-(`build/s-tile-5`) and `d870fe9` (`build/s-tile-7`, the tile built at `94a7b46`); build 20 ran at `d02bf04` to global route
-(runs/top_route_7.rst), and its route stage and final report again from `5_1_grt.odb` at `0b39222`, with the flow
-scripts of `20fcbdc` (runs/top_final_9.rst); builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
+(`build/s-tile-5`), `d870fe9` (`build/s-tile-7`, the tile built at `94a7b46`) and `4aee213`
+(`build/signoff/mhv_tile`); build 20 ran at `d02bf04` to global route (runs/top_route_7.rst), and its route stage
+and final report again from `5_1_grt.odb` at `0b39222`, with the flow scripts of `20fcbdc` (runs/top_final_9.rst);
+its whole sign-off ran at `b867a9c` (`build/s-top-20a`) and `4aee213` (`build/s-top-20b`), its views and tap
+report at `6b13cc9` and `4aee213`; builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
 clock trial at `d418ca8` and `fe8973b` (runs/tile_final_5.rst); build 17 was
 routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and `a0bb857` (`build/s-top-17`).
 
@@ -76,7 +82,9 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Tile slack after placement | >= -59 ps | -14.6 ps | runs/tile_route_1.rst |
 | Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | `build/s-tile-4` |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
-| Top sign-off | SIGNOFF PASS | not signed off; build 17's whole run has no verdict (its DRC check could not end): ir, routing, LVS and gatesim fail, slack, electrical, clocks, mutants and record open, 18 checks pass | `build/s-top-17` (runs/top_final_8.rst) |
+| Top sign-off | SIGNOFF PASS | not signed off. Build 20: SIGNOFF FAIL with 23 checks passed, slack, clocks, electrical, routing, lvs and mutants open, and record failed on its pending row, which is now removed (the run wrote the record); build 17's whole run had no verdict (its DRC check could not end) | `build/s-top-20b` at `4aee213` (runs/top_final_9.rst); `build/s-top-17` (runs/top_final_8.rst) |
+| Top DRC | clean | build 20: 0 violations in the 628 windows that the deck draws of 3,136 | `build/s-top-20b` |
+| Top power, workload activity | reported | build 20: 211.07 mW, 174.64 mW of it in the tiles and SRAMs | `build/s-top-20b` |
 | Top setup, SS | slack >= 0 | build 20: -113.8 ps on 16 of 14,363 endpoints, TNS -956.5 ps (`u_caches.g_vert_lane[0].u_lane.last_odd_q` to an east-half lane register), +132.1 ps at TT, shift met (+2,307.4 ps); build 17: -52.8 ps on 59 endpoints | `build/s-top-20t` (runs/top_final_9.rst); `build/s-top-17t` (runs/top_final_8.rst) |
 | Top hold | slack >= 0 | build 20: +30.9, +19.1 and +3.3 ps at SS, TT and FF, both modes; build 17: +34.3, +16.4 and +4.9 ps | `build/s-top-20t`; `build/s-top-17t` |
 | Top slew | within the library limits | build 20: 9 pins over at SS, 1 at TT and FF, worst `wire34033/A` 351.2 ps against 320 ps; build 17: 96 at SS | `build/s-top-20t`; `build/s-top-17t` |
@@ -153,6 +161,9 @@ Closed:
   flow's extraction, `make check-scan-enable-top` passes: 5,937 scan flops, 13 clock gates and 16 tile `scan_en`
   pins timed, latest arrival 8,063.8 ps, worst setup +2,309.1 ps at `u_tile15/scan_en` and worst hold +50.7 ps
   (after global route, on the placement estimate, it had failed on hold at -40.9 ps).
+- A whole `signoff` run of build 20 (`build/s-top-20b`, at `4aee213`, 1 h 50 min alone on the machine): drc
+  passes with no violation in the 628 windows that the deck draws, levels passes on the tile's own whole run, and
+  the run wrote the top's record (`06746df`). Its open checks are those of the pending rows.
 - Static IR drop on build 20: 1.226% on VDD and 1.335% on VSS against 1.5%, fed at the bump sites, the worst at
   the two register files at the west end (`build/s-top-20i`); build 17 had 1.81% and 1.83%.
 - The top's scan shift on the routed top: `make check-scan-top` on build 20's `5_route.odb` (the routed database
@@ -184,8 +195,8 @@ Open:
 
 - The top at the current RTL is routed but not signed off. Build 20 (runs/top_final_9.rst) misses setup by
   113.8 ps at SS on 16 endpoints (met at TT and FF), the port-register skew (75.9 ps against 58.8 ps) and the slew
-  limit on 9 pins at SS, and keeps 17 router violations in the band; no whole `signoff` run of it exists, and its
-  drc check, which took 96 minutes for 295 of 622 windows on build 17, did not fit in this stop. The worst paths
+  limit on 9 pins at SS, and keeps 17 router violations in the band, 3 of which sign-off's rules count. Its whole
+  `signoff` run leaves these open (`build/s-top-20b`). The worst paths
   end at the east half's lane registers (`u_caches.g_vert_lane[0].u_lane.g_side[1].lane_q`), as on build 19:
   on build 20 the worst is launched at 818.4 ps from one tap and captured at 725.3 ps from another, and its data
   crosses the band through 18 buffers; on build 19 the launching registers sat behind the dispatch slot gate,

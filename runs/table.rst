@@ -113,4 +113,5 @@ route, which did not run in that record.
 Rows of ``top_final_9``: build 20's second route stage from the same ``5_1_grt.odb``, the routed ECO and its route on
 the ECO's extraction with the slow and fast corners loaded together (hold at FF), and sign-off's timing groups on
 the routed database (hold at SS; +3.3 ps at FF). The last row is the whole ``signoff`` run of the same database
-(``build/s-top-20b``): drc passes, and sign-off's routing rules count 3 of the router's 17 violations.
+(``build/s-top-20b``, and ``build/signoff/mhv_top`` with SIGNOFF OPEN): drc passes, and sign-off's routing rules count
+3 of the router's 17 violations.

@@ -150,14 +150,23 @@ record compared), and the top ran whole again with ``--record`` at ``4aee213`` (
 
 The drc check, which build 17's run could not finish, passes on build 20 in the 628 windows that it draws. The
 record item failed only because its pending row had nothing left to hold, and the row is removed with the
-figures committed (``06746df``). Every other failure is one of the pending rows: setup at SS, port-register skew,
+figures committed (``06746df``). ``make signoff-top`` at ``06746df`` (``build/signoff/mhv_top``, 1 h 43 min)
+then ends::
+
+   PASS  drc          3 of 3 items passed, 6168 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN mhv_top (not signed off): 24 passed; open: mutants, routing, lvs, slack, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, faults
+
+Every failure is one of the pending rows: setup at SS, port-register skew,
 slew, the three routing violations and the two LVS shorts on M6, and the top's mutants (a tool row). Figures of
 the run:
 
 =============================== =============================================================================
 Figure                          build 20, ``build/s-top-20b``
 =============================== =============================================================================
-checks                          23 pass, 6 open, 4 not applicable
+checks                          23 pass, 6 open, 4 not applicable (24 pass in the last run)
 setup / hold, worst corner      -113.8 ps at SS / +3.3 ps at FF
 power, workload                 211.07 mW, of which 174.64 mW in the tiles and SRAMs
 static IR drop                  1.335% (VSS)

@@ -32,11 +32,10 @@ buffers.
   hold met at every corner (+3.3 ps at FF), 9 slew misses at SS and port-register skew 75.9 ps against 58.8 ps;
   its routed netlist passes all 22 gate-level runs (`build/s-top-20t`, `build/s-top-20s`, `build/s-top-20g`).
   LVS fails only on two of the router's violations (shorts), the static IR drop passes at 1.335%, and the scan
-  shift check passes on the routed top and writes its chain file. A whole `signoff` run of build 20
-  (`build/s-top-20b`, at `4aee213`, with the tile's whole run beside it) passes 23 checks, drc among them (0
-  violations in the 628 windows it draws), and leaves slack, clocks, electrical, routing, lvs and mutants open,
-  each in a pending row. It wrote the top's record, and its one failure was the record's pending row, which
-  signoff asked to remove and which is removed (runs/top_final_9.rst).
+  shift check passes on the routed top and writes its chain file. `make signoff-top` on build 20 at `06746df`
+  (`build/signoff/mhv_top`, with the tile's whole run beside it) ends SIGNOFF OPEN: 24 checks pass, drc among them
+  (0 violations in the 628 windows it draws) and the record, and slack, clocks, electrical, routing, lvs and
+  mutants are open, each in a pending row (runs/top_final_9.rst).
 - The top around that tile before those changes is build 19 (RTL `06baca8`, runs/top_route_6.rst): with the band channel beside the
   vertex SRAMs widened from 22 to 32 um the die is 1119.96 x 279.99 um, and its first global route ended without
   overflow in 4 minutes, where build 18 at 22 um kept 206 overflow after 30 iterations. Its last global route gives
@@ -56,7 +55,8 @@ Figures name their run. The tile's come from commit `151e0bc` (`build/s-tile-4`)
 (`build/s-tile-5`), `d870fe9` (`build/s-tile-7`, the tile built at `94a7b46`) and `4aee213`
 (`build/signoff/mhv_tile`); build 20 ran at `d02bf04` to global route (runs/top_route_7.rst), and its route stage
 and final report again from `5_1_grt.odb` at `0b39222`, with the flow scripts of `20fcbdc` (runs/top_final_9.rst);
-its whole sign-off ran at `b867a9c` (`build/s-top-20a`) and `4aee213` (`build/s-top-20b`), its views and tap
+its whole sign-off ran at `b867a9c` (`build/s-top-20a`), `4aee213` (`build/s-top-20b`) and `06746df`
+(`build/signoff/mhv_top`), its views and tap
 report at `6b13cc9` and `4aee213`; builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
 clock trial at `d418ca8` and `fe8973b` (runs/tile_final_5.rst); build 17 was
 routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and `a0bb857` (`build/s-top-17`).
@@ -82,8 +82,8 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Tile slack after placement | >= -59 ps | -14.6 ps | runs/tile_route_1.rst |
 | Tile mutants, coverage | bars of the limits | 30 of 30, control 20 of 20; 100% lines and branches | `build/s-tile-4` |
 | Top slack after placement, SS | >= -59 ps | -53.6 ps (`fill_ready`), fabric clock +732 ps | runs/top_place_2.rst |
-| Top sign-off | SIGNOFF PASS | not signed off. Build 20: SIGNOFF FAIL with 23 checks passed, slack, clocks, electrical, routing, lvs and mutants open, and record failed on its pending row, which is now removed (the run wrote the record); build 17's whole run had no verdict (its DRC check could not end) | `build/s-top-20b` at `4aee213` (runs/top_final_9.rst); `build/s-top-17` (runs/top_final_8.rst) |
-| Top DRC | clean | build 20: 0 violations in the 628 windows that the deck draws of 3,136 | `build/s-top-20b` |
+| Top sign-off | SIGNOFF PASS | not signed off. Build 20: SIGNOFF OPEN, 24 checks passed, slack, clocks, electrical, routing, lvs and mutants open; build 17's whole run had no verdict (its DRC check could not end) | `build/signoff/mhv_top` at `06746df`, after `build/s-top-20b` at `4aee213` wrote the record (runs/top_final_9.rst); `build/s-top-17` (runs/top_final_8.rst) |
+| Top DRC | clean | build 20: 0 violations in the 628 windows that the deck draws of 3,136 | `build/s-top-20b`, `build/signoff/mhv_top` |
 | Top power, workload activity | reported | build 20: 211.07 mW, 174.64 mW of it in the tiles and SRAMs | `build/s-top-20b` |
 | Top setup, SS | slack >= 0 | build 20: -113.8 ps on 16 of 14,363 endpoints, TNS -956.5 ps (`u_caches.g_vert_lane[0].u_lane.last_odd_q` to an east-half lane register), +132.1 ps at TT, shift met (+2,307.4 ps); build 17: -52.8 ps on 59 endpoints | `build/s-top-20t` (runs/top_final_9.rst); `build/s-top-17t` (runs/top_final_8.rst) |
 | Top hold | slack >= 0 | build 20: +30.9, +19.1 and +3.3 ps at SS, TT and FF, both modes; build 17: +34.3, +16.4 and +4.9 ps | `build/s-top-20t`; `build/s-top-17t` |
@@ -161,9 +161,11 @@ Closed:
   flow's extraction, `make check-scan-enable-top` passes: 5,937 scan flops, 13 clock gates and 16 tile `scan_en`
   pins timed, latest arrival 8,063.8 ps, worst setup +2,309.1 ps at `u_tile15/scan_en` and worst hold +50.7 ps
   (after global route, on the placement estimate, it had failed on hold at -40.9 ps).
-- A whole `signoff` run of build 20 (`build/s-top-20b`, at `4aee213`, 1 h 50 min alone on the machine): drc
-  passes with no violation in the 628 windows that the deck draws, levels passes on the tile's own whole run, and
-  the run wrote the top's record (`06746df`). Its open checks are those of the pending rows.
+- Whole `signoff` runs of build 20: the run at `4aee213` (`build/s-top-20b`, 1 h 50 min alone on the machine)
+  wrote the top's record (`06746df`), and `make signoff-top` at `06746df` (`build/signoff/mhv_top`) ends SIGNOFF
+  OPEN with 24 checks passed. drc passes with no violation in the 628 windows that the deck draws, levels passes on
+  the tile's own whole run, and the record check passes (18 of 18 items). Its open checks are those of the
+  pending rows.
 - Static IR drop on build 20: 1.226% on VDD and 1.335% on VSS against 1.5%, fed at the bump sites, the worst at
   the two register files at the west end (`build/s-top-20i`); build 17 had 1.81% and 1.83%.
 - The top's scan shift on the routed top: `make check-scan-top` on build 20's `5_route.odb` (the routed database
@@ -185,10 +187,10 @@ Closed:
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
 - CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc`, `6587a39`, `fa41ceb`,
-  `d870fe9`, `2352bc0`, `4f547e0` and `4aee213` with an empty HOME in 15 min 50 s, 12 min 25 s, 11 min 32 s,
-  18 min 10 s, 19 min 41 s, 19 min 27 s and 24 min 16 s on this machine, beside other runs (`2352bc0` at the
-  lowest priority beside the top's detailed route, `4f547e0` beside sign-off's routing rules, `4aee213` beside
-  whole `signoff` runs of the tile and the top); since `25a832c` it takes the top through pin placement; its
+  `d870fe9`, `2352bc0`, `4f547e0`, `4aee213` and `76a9b0c` with an empty HOME in 15 min 50 s, 12 min 25 s,
+  11 min 32 s, 18 min 10 s, 19 min 41 s, 19 min 27 s, 24 min 16 s and 24 min 29 s on this machine, beside other
+  runs (`2352bc0` at the lowest priority beside the top's detailed route, `4f547e0` beside sign-off's routing
+  rules, `4aee213` and `76a9b0c` beside whole `signoff` runs of the tile and the top); since `25a832c` it takes the top through pin placement; its
   `signoff` run of the top's mutants (1.6d) caught 25 of 30 again, with the same 8 survivors.
 
 Open:

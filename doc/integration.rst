@@ -50,8 +50,9 @@ Clocks and budgets
 ------------------
 
 ``clk`` enters at the southwest corner. Every port budget counts from the mean arrival of its clock at the port
-registers, which sign-off measures at SS. For the core clock, the timing sign-off of build 20's detailed route,
-before its routed ECO, gave 770.8 ps, the mean over its 1,723 core-clock port registers (build 17: 735.7 ps).
+registers, which sign-off measures at SS. For the core clock, the sign-off of build 20 after its routed ECO, the
+database that is delivered, gives 771.9 ps, the mean over its 1,723 core-clock port registers (``make signoff-top``,
+runs/top_final_9.rst).
 
 Test
 ----

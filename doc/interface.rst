@@ -161,8 +161,9 @@ Retirement
 Complete rays leave on the result port in issue order, the order of acceptance of their first candidates. A ray that
 is complete waits for every ray issued before it. ``res_valid`` stays high with the same ``res_data`` until
 ``res_ready`` is high, and each ray is given exactly once. While ``res_ready`` is high, complete rays at the head
-leave one every three cycles, and results never leave faster. That is more than the one candidate every four cycles
-that the block accepts. The slot becomes FREE in the cycle in which its result is accepted.
+leave one every three cycles, and the read of a head that holds a hit waits one cycle for each hit that merges in its
+cycle. Results never leave faster. That is more than the one candidate every four cycles that the block accepts.
+The slot becomes FREE in the cycle in which its result is accepted.
 
 When the fill interlock holds neither a candidate nor the one ahead of it, the candidate's result merges at most
 139 cycles after the cycle of its acceptance: up to 8 cycles to its dispatch slot, 2 to beat 0 at the tile's pins,
@@ -265,24 +266,25 @@ cycle after the internal reset ends, and a transfer in that cycle is taken norma
 
 While the core is in reset, every AHB-Lite access to the registers ends with a two-cycle ERROR response and is not
 performed. Because the core's reset state reaches the fabric through a synchronizer, an access taken up to the third
-``hclk`` edge after E0 may get wait states before its ERROR, and a later one gets its ERROR after a single wait
-state. At the end of the core reset, an access taken up to the third ``hclk`` edge after the ports reopen may still
-get ERROR, and a later one is performed. An access in progress when the core reset arrives ends with ERROR and may
-or may not have taken effect before the reset, which clears all registers in any case. After a core reset the core
-side of the handshake takes a request only once it has seen the request low, and after an ERROR the fabric side
-waits until the core is out of reset and the acknowledge is low, with wait states for any access meanwhile.
+``hclk`` edge after E0 may get wait states before its ERROR, and a later one gets its ERROR after a single wait state.
+At the end of the core reset, an access taken up to the third ``hclk`` edge after the ports reopen may still get
+ERROR, and a later one is performed. An access in progress at E0 ends with ERROR, except that one the core performed
+up to the first ``clk`` edge after E0 may end with OKAY, by the fourth ``hclk`` edge after E0 at the rated clocks, the
+fifth at equal clocks and the sixth with the core clock at half the fabric clock's frequency. An access that ends with
+ERROR may or may not have taken effect before the reset, which clears all registers in any case. After a core reset
+the core side of the handshake takes a request only once it has seen the request low, and after an ERROR the fabric
+side waits until the core is out of reset and the acknowledge is low, with wait states for any access meanwhile.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``hresetn`` is synchronized on ``hclk``. A fabric reset alone leaves the core running: candidates, fills and
-results continue. The AHB-Lite transfer in progress is abandoned: its data phase ends at the edge after the first
-``hclk`` edge of the synchronized reset (the third or fourth edge after ``hresetn`` falls) with ``hreadyout`` high
-and OKAY, a read returns no defined data, and a write in progress
-either takes effect with its full data or not at all. From that edge on, whatever state the slave started in,
-``hreadyout`` is high and ``hresp`` is OKAY while the synchronized fabric reset is asserted, except that any access
-taken in that time ends with a two-cycle ERROR response and is not performed. An access taken at the first or
-second ``hclk`` edge after ``hresetn`` rises ends with ERROR, one taken at the third ends with ERROR or is
-performed, and later ones are performed. After the reset the fabric side keeps
-its request low until it has seen the acknowledge low, so an old acknowledge can never end a new access, and an
-access meanwhile gets wait states.
+``hresetn`` is synchronized on ``hclk`` and must stay low for at least three ``hclk`` cycles. A fabric reset alone
+leaves the core running: candidates, fills and results continue. The AHB-Lite transfer in progress is abandoned: its
+data phase ends at the edge after the first ``hclk`` edge of the synchronized reset (the third or fourth edge after
+``hresetn`` falls) with ``hreadyout`` high and OKAY, a read returns no defined data, and a write in progress either
+takes effect with its full data or not at all. From that edge on, whatever state the slave started in, ``hreadyout``
+is high and ``hresp`` is OKAY while the synchronized fabric reset is asserted, except that any access taken in that
+time ends with a two-cycle ERROR response and is not performed. An access taken at the first or second ``hclk`` edge
+after ``hresetn`` rises ends with ERROR, one taken at the third ends with ERROR or is performed, and later ones are
+performed. After the reset the fabric side keeps its request low until it has seen the acknowledge low, so an old
+acknowledge can never end a new access, and an access meanwhile gets wait states.

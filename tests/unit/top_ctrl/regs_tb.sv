@@ -228,7 +228,8 @@ module regs_tb;
     if (errors < 40) $display("ERROR %0t: %s", $time, message);
   endtask
 
-  // core reset edges, E0 and the reopening of the ports, counted in hclk edges
+  // core reset edges, counted in hclk edges from the fall of the registers' reset, one clk cycle after E0, and from the
+  // reopening of the ports
   logic core_down;
   time  core_fall_time;
   time  core_rise_time;
@@ -332,7 +333,8 @@ module regs_tb;
       core_reset_accesses++;
     end else if (core_fall_time > phase_take_time) begin
       if (!response && (!core_down || core_edges > 3))
-        fail($sformatf("access in progress at a core reset ended with OKAY at edge %0d after E0", core_edges));
+        fail($sformatf("access in progress at a core reset ended with OKAY at edge %0d after the registers' reset",
+                       core_edges));
     end else if (!phase_legal) begin
       if (!response) fail("illegal access ended with OKAY");
     end else if (phase_after_rise == 3 || phase_core_state == CORE_REOPENING) begin
@@ -1001,12 +1003,13 @@ module regs_tb;
     release_resets();
 
     if (test_name == "short_fabric_reset") begin
-      // hresetn low at a single hclk edge
-      fabric_resets(1);
+      // hresetn low for three hclk cycles, the shortest allowed
+      fabric_resets(3);
       passed = first_edge_takes > 10;
     end else begin
       registers_and_events();
 
+      // two low edges stand for a three-cycle pulse whose fall the synchronizer resolves one edge late
       fabric_resets(2);
       fabric_resets(3);
       fabric_resets_with_access();

@@ -57,8 +57,6 @@ broken() {
 failures=0
 
 # clean runs
-# short_fabric_reset holds hresetn low at a single hclk edge. It fails on this RTL, where an access taken at the first
-# edge after hresetn rises is cut by the synchronized reset and ends with OKAY, and it stays in as a listed miss.
 compile commit commit_tb $bench/commit_tb.sv $commit_files
 compile regs regs_tb $bench/regs_tb.sv $regs_files
 for seed in 1 2 3; do

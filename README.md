@@ -102,7 +102,7 @@ routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and
 | Tile interval | 64 cycles | 64 cycles | tile bench, `test=interval` |
 | SLVT share | <= 32% per level | 0% of 34,594 routed tile cells, 0% of 51,473 top cells | `make check-vt-tile` on `build/mhv_tile`, `make check-vt-top` on build 20 after global route |
 | Top cells, own logic | planned 13,000 (bar 26,000) | 25,880 after synthesis (24,828 before the merge order's forward registers) | build 20 (`d02bf04`), runs/top_route_2.rst |
-| Top mutants | 85% | 25 of 30 (83.3%), control 17 of 20; all 8 survivors proved unobservable at the pins by the own check | `build/s-top-mut5` on `495d267`, CI at `fa41ceb`, `d870fe9` and `2352bc0`, `build/s-top-mut6` on `3584c4f` (the same 8 survivors), `make check-mutant-survivors` (a tool row in `signoff/pending`) |
+| Top mutants | 85% | 25 of 30 (83.3%), control 17 of 20; all 8 survivors proved unobservable at the pins by the own check | `build/s-top-mut5` on `495d267`, CI at `fa41ceb`, `d870fe9` and `2352bc0`, `build/s-top-mut6` on `3584c4f` and `build/s-top-mut7` on `286c765` (the same 8 survivors), `make check-mutant-survivors` (a tool row in `signoff/pending`) |
 | Top coverage | 90% | 99.8% lines, 99.7% branches | `build/s-top-mut5` |
 
 ## Closed and open
@@ -183,6 +183,18 @@ Closed:
   TT and FF), and `clk` to `res_valid` at the smallest load is 1,288.1, 987.1 and 812.6 ps. `make
   check-views-top` and `make check-views-tile` hold each level's abstract and views to its netlist's ports, the
   abstract's size to the die, and every clock-to-output arc to SS > TT > FF; both pass (208 and 140 arcs).
+- The interface states the retirement rate under merges of hits, a shortest `hresetn` pulse of three `hclk` cycles,
+  and when an access in progress at E0 can end with OKAY: by the fourth `hclk` edge after E0 at the rated clocks,
+  the fifth at equal clocks and the sixth with the core clock at half the fabric clock's frequency. The last figures
+  come from reading `rtl/top/mhv_regs_ahb.sv` and the synchronizer paths, and from a simulation of the registers
+  unit at those three clock settings with a synchronizer model that may resolve a changed input one edge late
+  (outside the project's tests; without that model the latest OKAY came at the third or fourth edge). The
+  registers unit bench's `short_fabric_reset` test now holds `hresetn` low for three cycles and passes seeds 1 to 3
+  in Icarus and Verilator, with the main test and the commit bench, and all nine faults are caught
+  (`tests/unit/top_ctrl/run.sh`, which CI does not run). The bench's main test and the top bench's
+  `test=fabric_reset` still hold `hresetn` low for two cycles among longer pulses, since two low edges are what the
+  synchronizer can see of a three-cycle pulse whose fall it resolves late. The integration notes give the port-register arrival of
+  the delivered database, 771.9 ps at SS (`build/signoff/mhv_top`).
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
@@ -257,12 +269,12 @@ Open:
   the project's own proofs stand in (`make check-mutant-survivors`, a tool row in `signoff/pending`): all 8
   survivors are proved unobservable at the pins. The read network of the tile has selects for 249 of its 384
   port and word pairs that the ROM never reads; generating them from the schedule is an open RTL change.
-- A fabric reset that the synchronizer sees at a single `hclk` edge: an access taken at the first edge after
-  `hresetn` rises is taken before the synchronized reset asserts, is cut by it and ends with OKAY without being
-  performed, where the interface gives ERROR. The registers unit bench's `short_fabric_reset` test fails on every
-  seed (a row in `signoff/pending`); a stated minimum `hresetn` width or an RTL change would close it. The same
-  bench reads "an access in progress when the core reset arrives ends with ERROR" loosely: some accesses up to two
-  `hclk` edges after E0 end with OKAY, and the bench enforces ERROR from the fourth edge after E0.
+- With the core clock at half the fabric clock's frequency, an access taken at the fourth `hclk` edge after E0 can
+  get more than one wait state before its ERROR when the synchronizer of the core's reset state resolves its fall
+  one `hclk` edge late, where the interface (Core reset) allows wait states only up to the third edge. A simulation
+  of the registers unit with a synchronizer model that may resolve a changed input one edge late showed it; at the
+  rated clocks and at equal clocks the sentence held. The probe is not among the project's tests, and the sentence
+  and the RTL are unchanged.
 - RTL freeze is not declared: no top built around the 54% tile is routed and signed off yet, and whether the
   remaining long paths need RTL changes waits on that build.
 - A schedule for three FMA pipelines is not generated. The RTL takes N_FMA = 3, but the ROM supports only 2, which

@@ -60,6 +60,7 @@ its whole sign-off ran at `b867a9c` (`build/s-top-20a`), `4aee213` (`build/s-top
 report at `6b13cc9` and `4aee213`; builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
 clock trial at `d418ca8` and `fe8973b` (runs/tile_final_5.rst); build 17 was
 routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and `a0bb857` (`build/s-top-17`).
+The registers unit bench ran at `f9b5f81`, and the top's mutants again at `286c765` (`build/s-top-mut7`).
 
 ## Targets and results
 
@@ -199,8 +200,9 @@ Closed:
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
 - CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc`, `6587a39`, `fa41ceb`,
-  `d870fe9`, `2352bc0`, `4f547e0`, `4aee213` and `76a9b0c` with an empty HOME in 15 min 50 s, 12 min 25 s,
-  11 min 32 s, 18 min 10 s, 19 min 41 s, 19 min 27 s, 24 min 16 s and 24 min 29 s on this machine, beside other
+  `d870fe9`, `2352bc0`, `4f547e0`, `4aee213`, `76a9b0c` and `f9b5f81` with an empty HOME in 15 min 50 s,
+  12 min 25 s, 11 min 32 s, 18 min 10 s, 19 min 41 s, 19 min 27 s, 24 min 16 s, 24 min 29 s and 22 min 25 s on
+  this machine, beside other
   runs (`2352bc0` at the lowest priority beside the top's detailed route, `4f547e0` beside sign-off's routing
   rules, `4aee213` and `76a9b0c` beside whole `signoff` runs of the tile and the top); since `25a832c` it takes the top through pin placement; its
   `signoff` run of the top's mutants (1.6d) caught 25 of 30 again, with the same 8 survivors.

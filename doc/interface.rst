@@ -256,21 +256,23 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is synchronized on ``clk`` and held internally for 16 core cycles after its synchronizer releases. Let
-E0 be the first rising edge of ``clk`` at which the synchronized reset is asserted (the second or third edge after
-``rst_n`` falls). From E0 on, ``cand_ready``, ``fill_ready`` and ``res_valid`` are low, so no candidate, fill or
-result is transferred at E0 or later while the core is in reset. All candidates, fills and results in flight are
-lost, the slot table is cleared to FREE, the registers return to their reset values, and an accepted fill not yet
-written leaves its SRAM entry undefined. The SRAM contents are otherwise kept. The ports open again in the first
-cycle after the internal reset ends, and a transfer in that cycle is taken normally.
+``rst_n`` is synchronized on ``clk`` and held internally for 16 core cycles after its synchronizer releases. With
+the core clock at more than 8.5 times the fabric clock's frequency and ``hclk`` running, ``rst_n`` must stay low for
+at least two ``hclk`` cycles. Let E0 be the first rising edge of ``clk`` at which the synchronized reset is asserted
+(the second or third edge after ``rst_n`` falls). From E0 on, ``cand_ready``, ``fill_ready`` and ``res_valid`` are
+low, so no candidate, fill or result is transferred at E0 or later while the core is in reset. All candidates, fills
+and results in flight are lost, the slot table is cleared to FREE, the registers return to their reset values, and
+an accepted fill not yet written leaves its SRAM entry undefined. The SRAM contents are otherwise kept. The ports
+open again in the first cycle after the internal reset ends, and a transfer in that cycle is taken normally.
 
 While the core is in reset, every AHB-Lite access to the registers ends with a two-cycle ERROR response and is not
 performed. Because the core's reset state reaches the fabric through a synchronizer, an access taken up to the third
-``hclk`` edge after E0 may get wait states before its ERROR, and a later one gets its ERROR after a single wait state.
-At the end of the core reset, an access taken up to the third ``hclk`` edge after the ports reopen may still get
-ERROR, and a later one is performed. An access in progress at E0 ends with ERROR, except that one the core performed
-up to the first ``clk`` edge after E0 may end with OKAY, by the fourth ``hclk`` edge after E0 at the rated clocks, the
-fifth at equal clocks and the sixth with the core clock at half the fabric clock's frequency. An access that ends with
+``hclk`` edge after E0, or the fourth with the core clock below the fabric clock's frequency, may get wait states
+before its ERROR, and a later one gets its ERROR after a single wait state. At the end of the core reset, an access
+taken up to the third ``hclk`` edge after the ports reopen may still get ERROR, and a later one is performed. An
+access in progress at E0 ends with ERROR, except that one the core performed up to the first ``clk`` edge after E0
+may end with OKAY, by the fourth ``hclk`` edge after E0 with the core clock at least twice the fabric clock's
+frequency, the fifth with it at least equal to the fabric clock's and the sixth below that. An access that ends with
 ERROR may or may not have taken effect before the reset, which clears all registers in any case. After a core reset
 the core side of the handshake takes a request only once it has seen the request low, and after an ERROR the fabric
 side waits until the core is out of reset and the acknowledge is low, with wait states for any access meanwhile.

@@ -60,7 +60,8 @@ its whole sign-off ran at `b867a9c` (`build/s-top-20a`), `4aee213` (`build/s-top
 report at `6b13cc9` and `4aee213`; builds 18 and 19 ran at commits `06baca8` to `982901a` (runs/top_route_6.rst), and the tile
 clock trial at `d418ca8` and `fe8973b` (runs/tile_final_5.rst); build 17 was
 routed at commit `96e9818` and signed off from `acf4f7a` (`build/s-top-17t`) and `a0bb857` (`build/s-top-17`).
-The registers unit bench ran at `f9b5f81`, and the top's mutants again at `286c765` (`build/s-top-mut7`).
+The registers unit bench ran at `f9b5f81`, the simulation of the registers unit's resets on the RTL of `9ddb0c6`,
+and the top's mutants again at `286c765` (`build/s-top-mut7`).
 
 ## Targets and results
 
@@ -185,17 +186,26 @@ Closed:
   check-views-top` and `make check-views-tile` hold each level's abstract and views to its netlist's ports, the
   abstract's size to the die, and every clock-to-output arc to SS > TT > FF; both pass (208 and 140 arcs).
 - The interface states the retirement rate under merges of hits, a shortest `hresetn` pulse of three `hclk` cycles,
-  and when an access in progress at E0 can end with OKAY: by the fourth `hclk` edge after E0 at the rated clocks,
-  the fifth at equal clocks and the sixth with the core clock at half the fabric clock's frequency. The last figures
-  come from reading `rtl/top/mhv_regs_ahb.sv` and the synchronizer paths, and from a simulation of the registers
-  unit at those three clock settings with a synchronizer model that may resolve a changed input one edge late
-  (outside the project's tests; without that model the latest OKAY came at the third or fourth edge). The
-  registers unit bench's `short_fabric_reset` test now holds `hresetn` low for three cycles and passes seeds 1 to 3
-  in Icarus and Verilator, with the main test and the commit bench, and all nine faults are caught
-  (`tests/unit/top_ctrl/run.sh`, which CI does not run). The bench's main test and the top bench's
-  `test=fabric_reset` still hold `hresetn` low for two cycles among longer pulses, since two low edges are what the
-  synchronizer can see of a three-cycle pulse whose fall it resolves late. The integration notes give the port-register arrival of
-  the delivered database, 771.9 ps at SS (`build/signoff/mhv_top`).
+  and the core reset's edge bounds over every clock ratio that the specification allows: an access taken up to the
+  third `hclk` edge after E0, or the fourth with the core clock below the fabric clock's frequency, may get wait
+  states before its ERROR; an access in progress at E0 may end with OKAY by the fourth edge with the core clock at
+  least twice the fabric clock's frequency, the fifth with it at least equal and the sixth below that; and with the
+  core clock above 8.5 times the fabric clock's frequency `rst_n` must stay low for at least two `hclk` cycles. The
+  bounds are worked out from `rtl/top/mhv_regs_ahb.sv`, `rtl/top/mhv_regs_core.sv` and the synchronizer paths, with
+  each synchronizer resolving a change up to one edge late. A simulation of the registers unit with such a
+  synchronizer model, outside the project's tests, stayed within these bounds and reached each of them at 19 ratios
+  of core to fabric frequency from 0.5 to 8 (3,000 core resets a run, 24 runs a ratio, with and without idle cycles
+  between accesses). A second one held the Fabric reset paragraph's outcomes after `hresetn` rises, and the rule
+  that an old acknowledge never ends a new access (reads of ID and CTRL checked against the writes), at 11 ratios
+  from 0.5 to 20 (2,000 fabric resets a run, 8 runs a ratio); it fails with the settling wait shortened to one
+  cycle. With `rst_n` pulses shorter than two `hclk` cycles at 12 and 20 times, the fabric missed core resets, and
+  accesses in progress waited until a later one (145 and 241 of 3,000 resets) or ended with OKAY after the core
+  performed them out of the reset. The registers unit bench's `short_fabric_reset` test holds `hresetn` low for
+  three cycles and passes seeds 1 to 3 in Icarus and Verilator, with the main test and the commit bench, and all
+  nine faults are caught (`tests/unit/top_ctrl/run.sh`, which CI does not run). The bench's main test and the top
+  bench's `test=fabric_reset` also hold `hresetn` low for two cycles among longer pulses, since two low edges are
+  what the synchronizer can see of a three-cycle pulse whose fall it resolves late. The integration notes give the
+  port-register arrival of the delivered database, 771.9 ps at SS (`build/signoff/mhv_top`).
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
@@ -271,12 +281,9 @@ Open:
   the project's own proofs stand in (`make check-mutant-survivors`, a tool row in `signoff/pending`): all 8
   survivors are proved unobservable at the pins. The read network of the tile has selects for 249 of its 384
   port and word pairs that the ROM never reads; generating them from the schedule is an open RTL change.
-- With the core clock at half the fabric clock's frequency, an access taken at the fourth `hclk` edge after E0 can
-  get more than one wait state before its ERROR when the synchronizer of the core's reset state resolves its fall
-  one `hclk` edge late, where the interface (Core reset) allows wait states only up to the third edge. A simulation
-  of the registers unit with a synchronizer model that may resolve a changed input one edge late showed it; at the
-  rated clocks and at equal clocks the sentence held. The probe is not among the project's tests, and the sentence
-  and the RTL are unchanged.
+- The project's benches run the resets at the rated clocks only. The core reset's bounds at other clock ratios, and
+  the Fabric reset paragraph there, rest on the analysis and the simulation above, which are not among the
+  project's tests.
 - RTL freeze is not declared: no top built around the 54% tile is routed and signed off yet, and whether the
   remaining long paths need RTL changes waits on that build.
 - A schedule for three FMA pipelines is not generated. The RTL takes N_FMA = 3, but the ROM supports only 2, which

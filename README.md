@@ -195,24 +195,26 @@ Closed:
   each synchronizer resolving a change up to one edge late. A simulation of the registers unit with such a
   synchronizer model, outside the project's tests, stayed within these bounds and reached each of them at 19 ratios
   of core to fabric frequency from 0.5 to 8 (3,000 core resets a run, 24 runs a ratio, with and without idle cycles
-  between accesses). A second one held the Fabric reset paragraph's outcomes after `hresetn` rises, and the rule
-  that an old acknowledge never ends a new access (reads of ID and CTRL checked against the writes), at 11 ratios
-  from 0.5 to 20 (2,000 fabric resets a run, 8 runs a ratio); it fails with the settling wait shortened to one
-  cycle. With `rst_n` pulses shorter than two `hclk` cycles at 12 and 20 times, the fabric missed core resets, and
-  accesses in progress waited until a later one (145 and 241 of 3,000 resets) or ended with OKAY after the core
-  performed them out of the reset. The registers unit bench's `short_fabric_reset` test holds `hresetn` low for
-  three cycles and passes seeds 1 to 3 in Icarus and Verilator, with the main test and the commit bench, and all
-  nine faults are caught (`tests/unit/top_ctrl/run.sh`, which CI does not run). The bench's main test and the top
-  bench's `test=fabric_reset` also hold `hresetn` low for two cycles among longer pulses, since two low edges are
-  what the synchronizer can see of a three-cycle pulse whose fall it resolves late. The integration notes give the
-  port-register arrival of the delivered database, 771.9 ps at SS (`build/signoff/mhv_top`).
+  between accesses). A second one held, at 11 ratios from 0.5 to 20 (2,000 fabric resets a run, 8 runs a ratio), the
+  Fabric reset paragraph's two-cycle ERROR for an access taken in the synchronized reset, ERROR at the first and
+  second edge after `hresetn` rises and a performed access from the fourth, and the rule that an old acknowledge
+  never ends a new access (reads of ID and CTRL checked against the writes); it fails with the settling wait
+  shortened to one cycle or with a one-cycle ERROR in the reset. With `rst_n` pulses shorter than two `hclk` cycles
+  at 12 and 20 times, the fabric missed core resets, and accesses in progress waited until a later one (145 and 241
+  of 3,000 resets) or ended with OKAY after the core performed them out of the reset. The registers unit bench's
+  `short_fabric_reset` test holds `hresetn` low for three cycles and passes seeds 1 to 3 in Icarus and Verilator,
+  with the main test and the commit bench, and all nine faults are caught (`tests/unit/top_ctrl/run.sh`, which CI
+  does not run). The bench's main test and the top bench's `test=fabric_reset` also hold `hresetn` low for two
+  cycles among longer pulses, since two low edges are what the synchronizer can see of a three-cycle pulse whose
+  fall it resolves late. The integration notes give the port-register arrival of the delivered database, 771.9 ps at
+  SS (`build/signoff/mhv_top`).
 - The fill path holds three beats and meets the fill rates that the specification states (`test=fill_rate`).
 - The top's surviving mutants are all proved unobservable by the project's own check; the fill rate run catches
   mutant 15.
 - CI (`.ci/run`, which calls `make ci`) passed from clean clones of commits `151e0bc`, `6587a39`, `fa41ceb`,
-  `d870fe9`, `2352bc0`, `4f547e0`, `4aee213`, `76a9b0c` and `f9b5f81` with an empty HOME in 15 min 50 s,
-  12 min 25 s, 11 min 32 s, 18 min 10 s, 19 min 41 s, 19 min 27 s, 24 min 16 s, 24 min 29 s and 22 min 25 s on
-  this machine, beside other
+  `d870fe9`, `2352bc0`, `4f547e0`, `4aee213`, `76a9b0c`, `f9b5f81` and `9a5cdc7` with an empty HOME in 15 min
+  50 s, 12 min 25 s, 11 min 32 s, 18 min 10 s, 19 min 41 s, 19 min 27 s, 24 min 16 s, 24 min 29 s, 22 min 25 s and
+  24 min 54 s on this machine, beside other
   runs (`2352bc0` at the lowest priority beside the top's detailed route, `4f547e0` beside sign-off's routing
   rules, `4aee213` and `76a9b0c` beside whole `signoff` runs of the tile and the top); since `25a832c` it takes the top through pin placement; its
   `signoff` run of the top's mutants (1.6d) caught 25 of 30 again, with the same 8 survivors.
